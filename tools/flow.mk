@@ -1,0 +1,103 @@
+# Synthesis (gatesyn), layout (laypnr through OpenROAD-flow-scripts), equivalence (eqcheck) and sign-off.
+
+FLOW_MK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN_JSON ?= design.json
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+THREADS := 4
+comma := ,
+space := $(subst ,, )
+
+SYNTH_DIR := build/synth
+FLOW_WORK := build/flow
+EQ_DIR := build/eq
+NETLIST := $(SYNTH_DIR)/jaufen_ifm.v
+FLOORPLAN_OUT := $(FLOW_WORK)/floorplan
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/jaufen_ifm/base
+STAGE_DEFS := $(FLOW_WORK)/def
+PLACED_DEF := $(STAGE_DEFS)/7_detail_place.def
+PLACED_NETLIST := $(FLOW_WORK)/jaufen_ifm_placed.v
+
+SRAM_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+FLOORPLAN_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+  $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+RTL_FILES = $(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+
+LAYPNR := $(shell command -v laypnr)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_MK_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_MK_ROOT)/$(FLOW_WORK) FLOORPLAN_OUT=$(FLOW_MK_ROOT)/$(FLOORPLAN_OUT) \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_MK_ROOT)/$(NETLIST) NUM_CORES=$(THREADS)
+
+.PHONY: synth floorplan place equiv early check-floorplan
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(DESIGN_JSON) $@ $(SYNTH_DIR)/stages > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|^cells|^area|^worst" $(SYNTH_DIR)/synth.log
+
+# FLOORPLAN: outline, pad ring, macros, scan swap and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.py flow/pins.csv flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
+    flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl $(wildcard flow/hooks/*.tcl) $(wildcard constraints/*)
+	mkdir -p $(STAGE_DEFS)
+	python3 flow/floorplan.py --netlist $(NETLIST) --pins flow/pins.csv --lef $(FLOORPLAN_LEFS) --out $(FLOORPLAN_OUT)
+	$(ORFS) clean_synth clean_floorplan clean_place
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# PLACEMENT: global placement, scan stitch, resizing, detailed placement and the placed-design checks
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/check_mode.tcl flow/hooks/repair_placed.tcl
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	for mode in func bist; do \
+	  REPORT_MODE=$$mode REPORT_ODB=$(RESULTS)/3_place.odb REPORT_NETLIST=$(PLACED_NETLIST) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_placed.tcl > $(FLOW_WORK)/placed_$$mode.rpt 2>&1 \
+	    || { tail -30 $(FLOW_WORK)/placed_$$mode.rpt; exit 1; }; \
+	  grep -E "^(placed|cells|area|wns|tns|worst)" $(FLOW_WORK)/placed_$$mode.rpt; \
+	done
+
+# EQUIVALENCE: RTL against the synthesized netlist, then that against the placed one, scan enable low
+# eqcheck refuses a path through a link and inputs in its working folder, so each proof runs in a
+# real folder with its inputs one level down. The first proof takes the reference and the inner
+# stages of synthesis, as gatesyn's help on ref shows. The second compares two netlists whose
+# registers keep their names, and settles in a few clocks. Its pads become buffers (eq_pads.py), so
+# that scan_en at 0 reaches the scan flops and leaves the lockup latches unread.
+EQ_LIBS := [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]
+EQ_COMMON := echo "verilog_design1_top: 'jaufen_ifm'"; echo "verilog_design2_top: 'jaufen_ifm'"; \
+  echo "liberty_files: $(EQ_LIBS)"; echo "clock: ['clk_sample', 'mtx_clk', 'spi_sck']"; \
+  echo "constants: {scan_en: 0}"; echo "control_rule: off"; echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1800"; echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"
+
+equiv: $(PLACED_DEF)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/rtl_synth/in $(EQ_DIR)/synth_placed/in
+	gatesyn ref --top jaufen_ifm $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(EQ_DIR)/rtl_synth/findings.txt \
+	  -o $(EQ_DIR)/rtl_synth/in/ref.v $(RTL_FILES) > $(EQ_DIR)/rtl_synth/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/rtl_synth/ref.log; exit 1; }
+	cp $(NETLIST) $(EQ_DIR)/rtl_synth/in/synth.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/rtl_synth/in/stages
+	cp $(NETLIST) $(EQ_DIR)/synth_placed/in/synth.v
+	cp $(PLACED_NETLIST) $(EQ_DIR)/synth_placed/in/placed.v
+	python3 tools/eq_pads.py $(EQ_DIR)/synth_placed/in/synth.v $(EQ_DIR)/synth_placed/in/placed.v
+	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  $(EQ_COMMON); echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
+	  echo "hints: ['in/stages']"; } > $(EQ_DIR)/rtl_synth/job.yaml
+	{ echo "input_paths: ['in/synth.v', 'in/placed.v']"; $(EQ_COMMON); echo "mode: settled"; } \
+	  > $(EQ_DIR)/synth_placed/job.yaml
+	cd $$(realpath $(EQ_DIR)/rtl_synth) && eqcheck --config job.yaml
+	cd $$(realpath $(EQ_DIR)/synth_placed) && eqcheck --config job.yaml
+
+# SIGN-OFF BEFORE ROUTING
+early: $(PLACED_DEF)
+	signoff run signoff/jaufen_ifm.toml --early $(PLACED_DEF) --out $(FLOW_WORK)/signoff_early
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --pins flow/pins.csv \
+	  --floorplan $(FLOORPLAN_OUT)/floorplan.mk
