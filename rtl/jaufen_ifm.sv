@@ -263,11 +263,11 @@ module jaufen_ifm (
     .pad(spi_miso),
     .c2p(core_spi_miso)
   );
-  sg13g2_IOPadOut16mA u_pad_irq (
+  sg13g2_IOPadOut30mA u_pad_irq (
     .pad(irq),
     .c2p(core_irq)
   );
-  sg13g2_IOPadOut16mA u_pad_alarm_n (
+  sg13g2_IOPadOut30mA u_pad_alarm_n (
     .pad(alarm_n),
     .c2p(core_alarm_n)
   );
@@ -339,7 +339,7 @@ module jaufen_ifm (
     .pad(uart_rx),
     .p2c(core_uart_rx)
   );
-  sg13g2_IOPadOut16mA u_pad_uart_tx (
+  sg13g2_IOPadOut30mA u_pad_uart_tx (
     .pad(uart_tx),
     .c2p(core_uart_tx)
   );

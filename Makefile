@@ -1,0 +1,32 @@
+# Jaufen-IFM build: vectors, bench, synthesis, layout and checks.
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/flow.mk
+-include tools/checks.mk
+
+SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
+
+.PHONY: vectors vectors-check bench ci clean
+
+# VECTORS
+# The generated RTL package and the bit-exact cases are committed; these rebuild and compare them.
+vectors:
+	python3 model/filter_design.py
+	python3 model/gen_cases.py
+
+vectors-check:
+	rm -rf build/vectors && mkdir -p build/vectors
+	python3 model/gen_cases.py --out build/vectors
+	diff -r -q tests/cases build/vectors --exclude README.rst
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,1 @@
+write_def $::env(STAGE_DEF_DIR)/2_macro_place.def

@@ -1,0 +1,134 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000
+
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[timing]
+max_delay_ns = 10.0
+
+[[timing.clock]]
+name = "clk_sample*"
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "dac_clk*"
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "mtx_clk*"
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "mrx_clk*"
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "spi_sck*"
+modes = ["func", "bist"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "mrx_clk*"
+modes = ["shift"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.3]
+optional = true
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.port]]
+name = "adc_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = "mtx_data*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.5]
+both_edges = true
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = "dac_data*"
+modes = ["func", "bist"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = "mrx_data*"
+modes = ["func", "bist"]
+output_ns = [0.0, 5.0]
+both_edges = true
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = "spi_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[goal]]
+figure = "bench_rx_samples_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_tx_samples_per_kcycle"
+min = 1000

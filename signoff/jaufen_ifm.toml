@@ -1,0 +1,137 @@
+include = "signoff/jaufen_ifm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/jaufen_ifm.v"
+def = "build/flow/def/7_detail_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# CORNERS WITH THE PAD LIBRARY
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAMS
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# KIT VIEWS WITH THE PAD LIBRARY
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+
+# BOND PADS
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every reset pin follows rst_n directly, bypassing the synchronizers, and the tester holds it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_host_regs.dp_rst_req", "u_core.u_host_regs.mtx_rst_req"]
+reason = "register-driven domain resets, asserted at once and released through each domain's own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mtx_fifo.write_gray", "u_core.u_mtx_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes for each write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mtx_fifo.overflow_toggle", "u_core.u_spi_slave.wr_toggle", "u_core.u_spi_slave.rd_toggle"]
+reason = "toggles that flip once per event: FIFO overflow, and SPI write and read requests at the end of a complete frame"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist_ctrl.busy"]
+reason = "self-test busy level, seen by the SPI frame as status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_host_regs.u_cs_sync.stage_q"]
+modes = ["func", "bist"]
+reason = "chip select level, asynchronous to the sample clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["uart_rx"]
+reason = "asynchronous UART line from the outdoor unit link"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mtx_fifo.g_entry[*].word"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata"]
+reason = "address and write data held from the end of the frame until the synchronized toggle loads them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host_regs.rdata"]
+to = ["u_core.u_spi_slave.out_q"]
+reason = "read data held in the sample domain and loaded into the MISO shift register only after the eight-cycle turnaround, about 400 ns after the request crossed"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan flops of different clock-tree branches"
+
+# BOARD LOADS ON THE OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_mrx_data_*/pad", "u_pad_mrx_clk/pad", "u_pad_dac_data_*/pad", "u_pad_dac_clk/pad",
+        "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_alarm_n/pad", "u_pad_uart_tx/pad"]
+reason = "the 10 pF board load lies above the pads' Liberty capacitance limit but within their delay tables"
