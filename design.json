@@ -7,6 +7,7 @@
     "rtl/cell_clock_buf.sv",
     "rtl/cell_delay.sv",
     "rtl/cell_sync.sv",
+    "rtl/cell_reset_mux.sv",
     "rtl/sram_1024x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x16.sv",

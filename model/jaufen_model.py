@@ -8,7 +8,7 @@ _DESIGN = json.loads((MODEL_DIR / "ifm_coefs.json").read_text())
 COS_LUT = _DESIGN["cos_lut"]
 DIPLEXER = {band: _DESIGN["coefs"][band] for band in ("rx", "tlm", "leak")}
 
-CANCEL_TAPS_DEFAULT = 8
+CANCEL_TAPS_DEFAULT = 6
 HEADER_BITS = [1, 0, 1, 0, 1, 0, 1, 0] + [(0x7E >> b) & 1 for b in range(8)]
 HEADER_WORD = sum(bit << (15 - i) for i, bit in enumerate(HEADER_BITS))
 NCO_BITS = 24

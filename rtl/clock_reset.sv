@@ -48,7 +48,7 @@ module clock_reset (
   // The SPI clock is stopped while the chip is not selected, because the host bus may carry other devices' frames.
   cell_clock_gate u_spi_clk_gate (
     .clk_in(spi_sck_muxed),
-    .enable(~spi_cs_n | ~rst_spi_n),
+    .enable(~spi_cs_n),
     .test_enable(scan_en),
     .clk_out(clk_spi)
   );
@@ -96,14 +96,54 @@ module clock_reset (
   );
 
   // RESET OUTPUTS
-  assign rst_sample_n = test_mode ? rst_n_pad : sync_sample_n;
-  assign rst_dp_n = test_mode ? rst_n_pad : sync_dp_n;
-  assign rst_mtx_n = test_mode ? rst_n_pad : sync_mtx_n;
-  assign rst_fifo_wr_n = test_mode ? rst_n_pad : sync_fifo_wr_n;
-  assign rst_fifo_rd_n = test_mode ? rst_n_pad : sync_fifo_rd_n;
+  // The bypass muxes are kept cells, so that the pin reset reaches only flop reset pins in every
+  // mode and never merges into the clock-gate enables that use these resets.
+  logic spi_frame_sync_n;
+
+  cell_reset_mux u_rst_sample_mux (
+    .rst0_n(sync_sample_n),
+    .rst1_n(rst_n_pad),
+    .sel(test_mode),
+    .rst_out_n(rst_sample_n)
+  );
+
+  cell_reset_mux u_rst_dp_mux (
+    .rst0_n(sync_dp_n),
+    .rst1_n(rst_n_pad),
+    .sel(test_mode),
+    .rst_out_n(rst_dp_n)
+  );
+
+  cell_reset_mux u_rst_mtx_mux (
+    .rst0_n(sync_mtx_n),
+    .rst1_n(rst_n_pad),
+    .sel(test_mode),
+    .rst_out_n(rst_mtx_n)
+  );
+
+  cell_reset_mux u_rst_fifo_wr_mux (
+    .rst0_n(sync_fifo_wr_n),
+    .rst1_n(rst_n_pad),
+    .sel(test_mode),
+    .rst_out_n(rst_fifo_wr_n)
+  );
+
+  cell_reset_mux u_rst_fifo_rd_mux (
+    .rst0_n(sync_fifo_rd_n),
+    .rst1_n(rst_n_pad),
+    .sel(test_mode),
+    .rst_out_n(rst_fifo_rd_n)
+  );
 
   // The SPI domain has no free-running clock to synchronise with, so it takes the pin reset as it is.
   assign rst_spi_n = rst_n_pad;
-  assign spi_frame_rst_n = test_mode ? rst_n_pad : (rst_n_pad & ~spi_cs_n);
+  assign spi_frame_sync_n = rst_n_pad & ~spi_cs_n;
+
+  cell_reset_mux u_spi_frame_mux (
+    .rst0_n(spi_frame_sync_n),
+    .rst1_n(rst_n_pad),
+    .sel(test_mode),
+    .rst_out_n(spi_frame_rst_n)
+  );
 
 endmodule

@@ -1,6 +1,6 @@
 // Core of the IF multiplexer: receive and transmit datapaths, host interface, memories and self-test.
 module ifm_core #(
-  parameter int CANCEL_TAPS = 8
+  parameter int CANCEL_TAPS = 6
 ) (
   input  logic        clk_sample,
   input  logic [11:0] adc_data,

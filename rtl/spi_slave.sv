@@ -72,14 +72,14 @@ module spi_slave (
 
   cell_clock_gate u_address_gate (
     .clk_in(clk),
-    .enable(address_load | ~rst_n),
+    .enable(address_load),
     .test_enable(scan_en),
     .clk_out(address_clk)
   );
 
   cell_clock_gate u_data_gate (
     .clk_in(clk),
-    .enable(data_load | ~rst_n),
+    .enable(data_load),
     .test_enable(scan_en),
     .clk_out(data_clk)
   );
