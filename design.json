@@ -68,8 +68,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=echo",
+      "+test=fifo_phase",
+      "+test=telemetry",
+      "+test=resets",
+      "+test=spi",
+      "+test=bist"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/jaufen_model.py",

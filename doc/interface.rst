@@ -570,7 +570,9 @@ clock domain. DP_RST and MTX_RST are released through their own synchronizers, s
 datapath's cycle 0 is the third ``clk_sample`` edge after the edge that clears DP_RST. A frame on
 SPI that overlaps ``rst_n`` is dropped: ``rst_n`` sets a flag in the register side that only a
 high ``spi_cs_n``, seen through a synchronizer, clears, and requests are discarded while it is
-set. No port accepts a transfer while the logic behind it is in reset.
+set. The register side leaves ``rst_n`` through its synchronizer at the second ``clk_sample`` edge
+after ``rst_n`` rises, so a frame whose ``spi_cs_n`` falls before the third edge is dropped in
+the same way. No port accepts a transfer while the logic behind it is in reset.
 
 In test mode every asynchronous reset pin follows ``rst_n`` alone, the synchronizers are
 bypassed, and the resets driven by CTRL bits and by ``spi_cs_n`` are inactive. The macros'
