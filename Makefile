@@ -4,10 +4,11 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 -include tools/checks.mk
+-include tools/layout_checks.mk
 
 SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
 
-.PHONY: vectors vectors-check bench ci clean
+.PHONY: vectors vectors-check bench picture ci clean
 
 # VECTORS
 # The generated RTL package and the bit-exact cases are committed; these rebuild and compare them.
@@ -22,7 +23,14 @@ vectors-check:
 
 # FUNCTION
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+
+# LAYOUT PICTURE
+PICTURE_DEF ?= $(PLACED_DEF)
+PICTURE_PNG ?= doc/images/layout_placed.png
+picture: $(PICTURE_DEF)
+	mkdir -p doc/images
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r flow/picture.py
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1430,11 +1430,58 @@ module jaufen_ifm_tb;
       fail($sformatf("frame after an abort at edge %0d: status 0x%02h, IRQ_ENABLE 0x%04h", edges, status, got));
   endtask
 
+  // In test mode every reset follows rst_n without a synchronizer, so a pulse between two clock edges must
+  // clear every flop by its reset alone. An overflow seen just before it must not come back as a new
+  // FIFO_OVERFLOW once the pulse is over.
+  task automatic check_test_mode_pulse(input int burst_cycles, input bit restart);
+    int starts;
+    if (restart) begin
+      configure_probe_path(IRQ_FAULTS, 1'b1);
+      irq_quiet = 1'b1;
+      starts = stream_starts;
+      release_datapath(ctrl_value & ~CTRL_DP_RST, 1'b1);
+      wait_stream_restart(starts, t0_ps + 80 * period_ps);
+      check_after_probe();
+    end
+    irq_quiet = 1'b0;
+    stream_resync = 1'b1;
+    mtx_step_ps = period_ps * 4 / 5;
+    wait_cycles(burst_cycles);
+    mtx_step_ps = period_ps;
+    mtx_hold = 1'b1;
+    wait_cycles(8);
+    mtx_hold = 1'b0;
+    wait_cycles(60);
+    check_status_bit(STATUS_FIFO_OVERFLOW, 1'b1, "FIFO_OVERFLOW before the test-mode pulse");
+
+    dp_running = 1'b0;
+    dp_quiet = 1'b0;
+    dp_epoch++;
+    stream_gap_allowed = 1'b1;
+    stream_release_ps = NEVER;
+    wait_until((now_ps() / period_ps + 1) * period_ps + 1000);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    wait_until(now_ps() + 2000);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    test_mode = 1'b0;
+    ctrl_value = CTRL_DP_RST;
+    uart_divider = 868;
+    stream_resync = 1'b0;
+    wait_cycles(4);
+    dp_quiet = 1'b1;
+    check_read(ADDR_CTRL, CTRL_DP_RST, 16'hFFFF, "CTRL after a short rst_n pulse in test mode");
+    check_read(ADDR_IRQ_ENABLE, 16'h0000, 16'hFFFF, "IRQ_ENABLE after a short rst_n pulse in test mode");
+    check_status_bit(STATUS_FIFO_OVERFLOW, 1'b0, "FIFO_OVERFLOW after a short rst_n pulse in test mode");
+  endtask
+
   task automatic run_resets();
     logic [7:0] status;
     logic [15:0] got;
     int starts;
     int cut_edges [6];
+    int burst_lengths [4] = '{200, 208, 216, 224};
     deadline_ps = 64'd6_000_000_000;
     fork
       run_free_mtx();
@@ -1598,6 +1645,12 @@ module jaufen_ifm_tb;
     wait_stream_restart(starts, t0_ps + 80 * period_ps);
     check_after_probe();
     wait_cycles(100);
+
+    // SHORT RST_N PULSE IN TEST MODE
+    // The parity of the overflow count after a burst is not known from the pins, so bursts of four
+    // lengths are tried to leave the overflow detector set before the pulse at least once.
+    foreach (burst_lengths[i])
+      check_test_mode_pulse(burst_lengths[i], i > 0);
   endtask
 
   // SELF-TEST RUN
