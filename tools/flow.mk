@@ -25,12 +25,19 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 RTL_FILES = $(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 
+LAYOUT_THREADS := 8
+CLOCK_DEF := $(STAGE_DEFS)/9_clock_tree.def
+ROUTED_DEF := $(STAGE_DEFS)/12_detail_route.def
+ECO_DEF := $(STAGE_DEFS)/13_eco.def
+FINAL_DIR := $(FLOW_WORK)/final
+FINAL_GDS := $(FINAL_DIR)/jaufen_ifm.gds
+
 LAYPNR := $(shell command -v laypnr)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_MK_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_MK_ROOT)/$(FLOW_WORK) FLOORPLAN_OUT=$(FLOW_MK_ROOT)/$(FLOORPLAN_OUT) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_MK_ROOT)/$(NETLIST) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place equiv early check-floorplan
+.PHONY: synth floorplan place cts route eco finish signoff equiv early check-floorplan
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -63,6 +70,83 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/check_mode.t
 	    || { tail -30 $(FLOW_WORK)/placed_$$mode.rpt; exit 1; }; \
 	  grep -E "^(placed|cells|area|wns|tns|worst)" $(FLOW_WORK)/placed_$$mode.rpt; \
 	done
+
+# CLOCK TREE: spare clusters, trees, forwarded clocks on their leaves, repair in every mode
+# -max_skew bounds the skew that the tree builder may spend on timing. Stages of 450 um keep the
+# insertion from the southwest pad to the far history banks under 3.5 ns. The other options
+# repeat CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, which CTS_ARGS replaces.
+CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 450 -root_buf sg13g2_buf_16 -max_skew 0.2 -apply_ndr none
+LAYOUT := $(ORFS) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(CTS_ARGS)"
+
+cts: $(CLOCK_DEF)
+
+$(CLOCK_DEF): $(PLACED_DEF) flow/spare_cells.tcl flow/clock_repair.tcl
+	$(LAYOUT) clean_cts
+	$(LAYOUT) do-cts
+	$(call stage_report,$(RESULTS)/4_cts.odb,placement,cts)
+
+# Timing of one stage in every mode, one corner a session.
+define stage_report
+	for mode in func bist shift; do for corner in slow fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_ODB=$(1) REPORT_PARASITICS=$(2) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_stage.tcl > $(FLOW_WORK)/$(3)_$${mode}_$$corner.rpt 2>&1 \
+	    || { tail -30 $(FLOW_WORK)/$(3)_$${mode}_$$corner.rpt; exit 1; }; \
+	  grep -E "^(stage|clock|setup|hold)" $(FLOW_WORK)/$(3)_$${mode}_$$corner.rpt; \
+	done; done
+endef
+
+# ROUTING: global route, antennas, decap, detailed route on Metal1 to Metal5, fill cells
+# The router stops after 50 minutes with what violations remain, so that a route that does not
+# close still reaches the report.
+ROUTE_ARGS := -droute_time_limit 3000 -verbose 1 -or_seed 1 -drc_report_iter_step 5
+ECO_ROUTE_ARGS := -droute_time_limit 1200
+
+route: $(ROUTED_DEF)
+
+$(ROUTED_DEF): $(CLOCK_DEF) flow/fastroute.tcl flow/antenna_repair.tcl flow/decap.tcl
+	$(LAYOUT) clean_route
+	$(LAYOUT) do-5_1_grt
+	$(LAYOUT) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E "GRT-0096|overflow|DRT-0199|violations" $(FLOW_WORK)/logs/ihp-sg13g2/jaufen_ifm/base/5_*.log | tail -12
+
+# ECO ON THE ROUTED DATABASE: the last setup, hold and slew misses
+eco: $(ECO_DEF)
+
+# One session for each corner and mode, in this order, each on the last one's database.
+ECO_ROUNDS := slow-func slow-shift fast-func fast-shift
+
+$(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb
+	for round in $(ECO_ROUNDS); do \
+	  ECO_CORNER=$${round%-*} ECO_MODE=$${round#*-} ECO_ODB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(RESULTS)/5_4_eco.odb \
+	  ECO_DEF=$@ ECO_DRC=$(FLOW_WORK)/reports/ihp-sg13g2/jaufen_ifm/base/5_eco_$${round}_drc.rpt \
+	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/eco.tcl \
+	    > $(FLOW_WORK)/eco_$$round.log 2>&1 || { tail -30 $(FLOW_WORK)/eco_$$round.log; exit 1; }; \
+	  grep -hE "^eco|DRT-0199" $(FLOW_WORK)/eco_$$round.log | tail -5; \
+	done
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+# FINISH: metal fill, final report, seal ring and the merged GDS with pads and bond pads
+SEAL_RING := $(FINAL_DIR)/sealring.gds
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIZE = $(word 4,$(shell grep DIE_AREA $(FLOORPLAN_OUT)/floorplan.mk))
+
+finish: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ECO_DEF)
+	mkdir -p $(FINAL_DIR)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$(abspath $(SEAL_RING))
+	$(LAYOUT) clean_finish
+	$(LAYOUT) SEAL_GDS=$(abspath $(SEAL_RING)) do-finish do-gds
+	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(FINAL_DIR)/
+	cp $(RESULTS)/6_final.gds $@
+	$(call stage_report,$(RESULTS)/6_final.odb,extracted,final)
+
+# SIGN-OFF OF THE WHOLE LAYOUT
+signoff: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) --out build/signoff_full 2>&1 | tee $(FLOW_WORK)/signoff_full.log; \
+	  exit $${PIPESTATUS[0]}
 
 # EQUIVALENCE: RTL against the synthesized netlist, then that against the placed one, scan enable low
 # eqcheck refuses a path through a link and inputs in its working folder, so each proof runs in a
