@@ -8,7 +8,7 @@ include tools/flow.mk
 
 SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
 
-.PHONY: vectors vectors-check bench picture ci clean
+.PHONY: vectors vectors-check bench picture check-signal-layers ci clean
 
 # VECTORS
 # The generated RTL package and the bit-exact cases are committed; these rebuild and compare them.
@@ -24,6 +24,12 @@ vectors-check:
 # FUNCTION
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+
+# SIGNAL LAYERS OF THE ROUTED DESIGN
+ROUTED_DEF ?= $(lastword $(sort $(wildcard $(FLOW_WORK)/results/ihp-sg13g2/jaufen_ifm/base/6_final.def)))
+check-signal-layers:
+	@test -n "$(ROUTED_DEF)" || { echo "FAIL signal-layers: no routed DEF"; exit 1; }
+	python3 scripts/check_signal_layers.py $(ROUTED_DEF)
 
 # LAYOUT PICTURE
 PICTURE_DEF ?= $(PLACED_DEF)

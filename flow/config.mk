@@ -61,9 +61,30 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too.
+# The kit's fanout limit of 8 binds the tree too. Spare clusters go in first, so that the tree
+# reaches their flops. Timing is repaired after the tree by our own script, against the port budgets
+# that the tree sets.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 450
+export PRE_CTS_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+# GLOBAL ROUTING
+# Timing is repaired after the tree and again on the routed database, not on global routes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+
+# DECAP AND DETAILED ROUTING
+# Decap cells go in after global routing and before detailed routing, which keeps them clear of
+# rule M1.b. They must cover 6% of the standard-cell area.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_AREA_SHARE = 0.065
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/save_route.tcl
+
+# FINISH
+export USE_FILL = 1
 
 # STAGE SNAPSHOTS
 export STAGE_DEF_DIR = $(PROJECT_ROOT)/build/flow/def

@@ -19,10 +19,12 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
 # Metal5 runs along the rails, so each strap lies on a rail of its own net: VSS on even row edges
-# and VDD on the odd ones, twenty rows apart.
+# and VDD on the odd ones, twenty rows apart. Unbounded, the Metal1 to Metal5 connection along a
+# rail becomes one via array the width of the core, whose landing pads on Metal2 and Metal4 wall
+# off every vertical track. Eight cuts a rail segment keep the short rows beside the macros fed.
 add_pdn_stripe -grid core_grid -layer Metal5 -width 2.2 -spacing 1.58 -pitch 75.6 -offset 29.14 \
   -starts_with GROUND -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5}
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 8
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

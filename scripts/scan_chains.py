@@ -127,6 +127,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--include", required=True, help="SystemVerilog include written for the shift testbench")
     parser.add_argument("--list", help="chain order, one element a line")
+    parser.add_argument("--spares", default=r"spare_\d+_",
+                        help="name pattern of the spare cells, which stay off the chains")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
@@ -138,7 +140,8 @@ def main():
     scan_flops = sorted(name for name, cell in cells.items() if SCAN_FLOP.match(cell))
     others = sorted(name for name, cell in cells.items()
                     if OTHER_SEQUENTIAL.match(cell) and not SCAN_FLOP.match(cell)
-                    and not name.startswith("scan_lockup_"))
+                    and not name.startswith("scan_lockup_")
+                    and not re.match(args.spares, name))
     if not scan_flops:
         errors.append("the netlist holds no scan flops")
     for name in others[:10]:

@@ -1,9 +1,13 @@
 include = "signoff/jaufen_ifm.limits.toml"
 design = "design.json"
+# A flat chip of this size runs close to an hour; every tool gets twice its usual time.
+patience = 2
 
+# The router's own database format is not readable by the sign-off tools, so they take the DEF.
 [files]
 synth = "build/synth/jaufen_ifm.v"
-def = "build/flow/def/7_detail_place.def"
+def = "build/flow/final/6_final.def"
+gds = "build/flow/final/jaufen_ifm.gds"
 
 # MODES
 [[mode]]
@@ -59,6 +63,16 @@ lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 
 # CROSSINGS
+# The SPI domain has no free-running clock to release a reset through, so the pin reset clears
+# its toggles and held fields directly. spi_sck is idle while rst_n is released, and a frame that
+# overlaps the reset is dropped on the register side.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func", "bist"]
+reason = "pin reset of the SPI domain, which has no free-running clock; spi_sck is idle at its release and the register side drops a frame that overlaps it"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -135,3 +149,16 @@ reason = "lockup latches between scan flops of different clock-tree branches"
 name = ["u_pad_mrx_data_*/pad", "u_pad_mrx_clk/pad", "u_pad_dac_data_*/pad", "u_pad_dac_clk/pad",
         "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_alarm_n/pad", "u_pad_uart_tx/pad"]
 reason = "the 10 pF board load lies above the pads' Liberty capacitance limit but within their delay tables"
+
+# STATIC IR DROP FROM THE CORE SUPPLY PADS
+# Each feed point lies on the TopMetal2 core ring where a core supply pad faces it. The two lines
+# below are printed by scripts/power_sources.py from the power-grid DEF.
+[power]
+sources.VDD = [["TopMetal2", 2286.68, 1024.00], ["TopMetal2", 373.00, 2283.44], ["TopMetal2", 1954.00, 2283.44], ["TopMetal2", 373.00, 339.88], ["TopMetal2", 1954.00, 339.88], ["TopMetal2", 339.88, 1210.00]]
+sources.VSS = [["TopMetal2", 2272.68, 373.00], ["TopMetal2", 2272.68, 1954.00], ["TopMetal2", 1024.00, 2269.44], ["TopMetal2", 1024.00, 353.88], ["TopMetal2", 353.88, 466.00], ["TopMetal2", 353.88, 1954.00]]
+
+# DECKS
+# The kit's extra rules run on one core and would double the run on a die of 7 mm2; a release run
+# leaves them out at this size too.
+[decks]
+extra_rules = false

@@ -1,0 +1,119 @@
+set block [ord::get_db_block]
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets follow the built tree, so the SDC is read again before any repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# FORWARDED CLOCKS ON THEIR DATA LEAVES
+# The DAC clock forwarder and the mrx_clk divider flop move to the leaf net of their own data flops,
+# so that clock and data leave through the same last buffer and only the designed delay chain
+# separates them. The leaf with the fewest loads is taken, to stay within the fanout limit of 8.
+proc ::output_flop {pad} {
+  set net [[[$::clock_block findInst $pad] findITerm c2p] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+  utl::error FLW 30 "no flop drives $pad"
+}
+
+proc ::leaf_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { incr loads }
+  }
+  return $loads
+}
+
+proc ::join_data_leaf {pin pads} {
+  set best NULL
+  set best_loads 99
+  foreach pad $pads {
+    set net [[[::output_flop $pad] findITerm CLK] getNet]
+    set loads [::leaf_loads $net]
+    if {$loads < $best_loads} {
+      set best $net
+      set best_loads $loads
+    }
+  }
+  if {$best_loads >= 8} {
+    utl::warn FLW 31 "every data leaf of [$pin getInst] already has 8 loads"
+  }
+  if {[$pin getNet] eq $best} return
+  # The forwarder is a kept cell, so it is released for the move only.
+  set inst [$pin getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $pin disconnect
+  $pin connect $best
+  $inst setDoNotTouch $kept
+  utl::info FLW 32 "[[$pin getInst] getName]/[[$pin getMTerm] getName] joins [$best getName], now [expr {$best_loads + 1}] loads"
+}
+set ::clock_block $block
+
+set dac_pads {}
+set mrx_pads {}
+for {set k 0} {$k < 12} {incr k} {
+  lappend dac_pads u_pad_dac_data_$k
+  lappend mrx_pads u_pad_mrx_data_$k
+}
+::join_data_leaf [[$block findInst u_core.u_dac_out.u_dac_clk_fwd.u_cell] findITerm S] $dac_pads
+set divider [::output_flop u_pad_mrx_clk]
+::join_data_leaf [$divider findITerm CLK] $mrx_pads
+
+# CLOCK TRUNK RULE
+# Nets of the tree that drive no register or macro clock pin get double width and spacing on Metal4
+# and Metal5, where the global router keeps them.
+create_ndr -name clock_trunk -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *2}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} { set leaf 1 }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set leaf 1 }
+  }
+  if {$leaf} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunks
+}
+utl::info FLW 33 "$trunks clock trunk nets carry the rule clock_trunk"
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at the fast one, in the functional mode first. The
+# 16 mA control outputs are left out: their pad alone is over the output budget.
+estimate_parasitics -placement
+set_false_path -to [get_ports {irq alarm_n uart_tx}]
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold in the self-test and scan modes. BIST port paths are timed only with A_BIST_EN set. Scan
+# shift paths are timed only with test_mode set and scan_en free, and the pad clocks of mtx_clk and
+# spi_sck give way to the test clock.
+source [file dirname $::env(FLOW_SDC)]/bist.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+unset_case_analysis [get_ports scan_en]
+delete_clock [get_clocks {mtx_clk spi_sck}]
+source [file dirname $::env(FLOW_SDC)]/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_def $::env(STAGE_DEF_DIR)/9_clock_tree.def

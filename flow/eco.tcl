@@ -1,0 +1,92 @@
+# ECO ON THE ROUTED DATABASE
+# One round for each mode and corner on extracted parasitics: slew, capacitance and setup at the
+# slow corner in the functional mode, and hold everywhere. Only changed nets are routed again.
+set corner $::env(ECO_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set views [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+lassign [dict get $views $corner] cells pads macros
+read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $kit/sg13g2_io/lib/$pads.lib
+foreach macro {1024x64 256x32 256x16} {
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macros.lib
+}
+read_db $::env(ECO_ODB)
+source $platform/setRC.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+
+proc ::eco_slack {label} {
+  puts [format "%s setup wns %.3f tns %.3f" $label [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  puts [format "%s hold wns %.3f tns %.3f" $label [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+
+# Each session reads one mode's SDC afresh and loads one corner, as sign-off does.
+set mode $::env(ECO_MODE)
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+# The 16 mA control outputs miss on their pad delay alone, which no repair can change.
+if {$mode ne "shift"} {
+  set_false_path -to [get_ports {irq alarm_n uart_tx}]
+}
+
+set rules $platform/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+::eco_slack "eco $corner $mode before"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Fill cells only, by name: remove_fillers would take the decap cells too.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
+global_route -start_incremental
+
+# HOLD INTO THE SRAMS
+# repair_timing mends only a few of the hold misses at the macros' data pins, and once it has run
+# the timer no longer reports the rest. Delay cells go in front of each such pin first, enough for
+# its miss at this corner.
+set step [dict get {slow 0.45 fast 0.2} $corner]
+set padded 0
+foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.05] {
+  set pin [get_full_name [get_property $end endpoint]]
+  if {![string match *.u_macro/* $pin]} continue
+  set count [expr {int(ceil((0.05 - [get_property $end slack]) / $step))}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -buffer_name hold_pad -net_name hold_pad
+    incr padded
+  }
+}
+puts "eco $corner $mode delay cells before macro pins: $padded"
+
+# REPAIR
+if {$mode eq "func" && $corner eq "slow"} {
+  repair_design
+  repair_timing -setup -setup_margin 0.0
+}
+repair_timing -hold -hold_margin 0.05
+
+# The self-test mode differs from the functional one only in A_BIST_EN.
+if {$mode eq "func"} {
+  source constraints/bist.sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin 0.05
+  source constraints/func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# ROUTE THE CHANGES
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# AFTER
+extract_parasitics -ext_model_file $rules
+::eco_slack "eco $corner $mode after"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(ECO_OUT)
+write_def $::env(ECO_DEF)

@@ -1,0 +1,1 @@
+write_def $::env(STAGE_DEF_DIR)/12_detail_route.def
