@@ -23,7 +23,7 @@ vectors-check:
 
 # FUNCTION
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # SIGNAL LAYERS OF THE ROUTED DESIGN
 ROUTED_DEF ?= $(lastword $(sort $(wildcard $(FLOW_WORK)/results/ihp-sg13g2/jaufen_ifm/base/6_final.def)))
