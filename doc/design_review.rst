@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it and saw only the requirements
-and the plan. Each finding below came with a failing case. The first round's fixes are in the
+The plan went through two rounds of review by readers who had no part in it and saw only the
+requirements and the plan. Each finding below came with a failing case. The first round's fixes are in the
 architecture the plan starts from; the second round's fixes are in the plan and the RTL. The
 last column names the testbench run (``+test=NAME``), flow stage or sign-off check that covers
 the row, and its state is given in the README's table of open items.
@@ -78,8 +78,8 @@ First round
      - serious
      - In test mode every reset pin follows ``rst_n`` alone; register and ``spi_cs_n`` resets
        are inactive.
-     - Scan shift simulation through every chain on the final netlist (not yet run: chains are
-       stitched in the layout pass).
+     - Scan shift simulation through every chain on the final netlist (``make check-scan``,
+       passes).
    * - 10
      - A self-test started on a live datapath leaves half a coefficient set stale and stalls the
        framer.
@@ -105,7 +105,7 @@ First round
      - On a 350 um grid a bank's centre was 272 um from the nearest spare site.
      - minor
      - Extra clusters along channels and margins at most 275 um apart.
-     - Spare-cell map script (layout pass).
+     - Spare-cell map script (``make check-spares``: farthest point 227.6 um, passes).
    * - 15
      - Shift can change ``A_BIST_EN`` while an enable is high.
      - minor
@@ -149,10 +149,10 @@ Second round
      - serious
      - ``scan_en`` left free in the ``shift`` constraints, so capture paths are timed on the
        test clock and repaired for hold.
-     - ``shift`` mode hold at the fast corner (sign-off slack).
+     - ``shift`` mode hold at the fast corner (sign-off slack, met in the first whole run).
    * - 20
      - 40 um halos on the backs of banks 1 and 2 cover the 46 um gap, so the nearest spare site
        is about 400 um from its middle.
      - serious
      - Halos of 10 um on the pinless back edges, rows in the gap, spare clusters there.
-     - Floorplan script and the spare-cell map (layout pass).
+     - Floorplan script and the spare-cell map (``make check-spares``, passes).

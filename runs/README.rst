@@ -1,0 +1,85 @@
+Runs
+====
+
+One line for each run that decided something, newest last. Timing is at the slow corner with
+5% derates and 0.3 ns uncertainty unless stated; area is standard cells without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001 first synthesis, 8 taps
+     - 0ec9f81
+     - synthesis
+     - -0.98 (estimate)
+     -
+     -
+     -
+     -
+     - 620,984
+   * - 001 first synthesis, 6 taps
+     - 3229a92
+     - synthesis
+     - -0.84 (estimate)
+     -
+     -
+     -
+     -
+     - 592,180
+   * - 002 first placement, 8 taps
+     - 87aac09
+     - detailed placement
+     - -3.775 (ports, ideal clocks); +0.61 register to register
+     - -76.98
+     - -0.51 (ideal clocks)
+     -
+     -
+     - 727,279
+   * - 003 reset scheme
+     - 3229a92
+     - crossings on the placed design
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 004 layout pass, global route 1
+     - e314931
+     - global route
+     -
+     -
+     -
+     - 23,047
+     -
+     -
+   * - 004 layout pass, final
+     - e314931
+     - GDS
+     - -0.025 (irq, flow's report); +2.798 fast
+     - -0.025
+     - +0.033 (fast)
+     - 0
+     - 0 (router); 30 (deck, first read)
+     - 763,224
+   * - 005 whole sign-off
+     - e314931
+     - sign-off, drc unfinished
+     - -1.578 (irq, alarm_n, uart_tx)
+     - -3.198
+     - met
+     - 0
+     - 30 (deck, not final)
+     - 763,224
+
+The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
+``004_layout_pass.rst`` and ``005_whole_signoff.rst``. The flow keeps every run's logs under
+``build/``, which is not committed.
