@@ -89,5 +89,9 @@ Found and not fixed
 
 - The six VDD and six VSS core pads sit on the pad ring's own supply nets, and no strap joins
   them to the core ring. Sign-off's grid, IR and LVS checks do not see it. The IR feed points
-  were set on the core ring facing each pad, so the IR figure assumes that connection.
+  were set on the core ring facing each pad, so the IR figure assumes that connection. A trial
+  after the run put the pads' supply pins on VDD, VSS, IOVDD and IOVSS before the ring is
+  abutted (no ``*_RING`` nets are then made), and the power-grid analysis at once reported the
+  core grid cut off from the pads: the core ring's connection to the pads draws no strap. That
+  strap is the next fix; the trial is not committed.
 - Four clock pins are over the 150 ps slew limit at the typical corner.
