@@ -28,6 +28,8 @@ After the run:
   30 over all modules and 17 of 20 in control logic (run on the same RTL with
   ``--only bench,mutants``).
 - The SPI domain's pin reset gets a crossing entry of its own, with its reason.
+- The bond pad's macro entry gets a Liberty view and a model of its one terminal (an input, as
+  the LEF gives no direction); ``--only macros`` then passes 19 of 19 items.
 - The pending list drops the rows under which nothing failed.
 
 Coverage was 98.1% of lines and 94.6% of branches. Gate-level simulation passed on the
