@@ -79,7 +79,7 @@ Final figures (extracted parasitics, one corner a session)
 - Decap 49,139 um2, 6.44% of the standard-cell area (``scripts/decap_share.py``).
 - Spares 1,064 cells (836 gates, 228 flops), 2.22% of the instances, in 76 clusters; the
   farthest core point, macro interiors included, is 227.6 um from one (``scripts/spares.py``,
-  map in ``doc/images/spare_map.png``).
+  map in ``doc/images/spare_map.png``, written by ``make check-spares``).
 - Standard cells 763,224 um2, macros 1,211,016 um2, utilization 54.74%, die 2,627 um.
 - No signal wire above Metal5 (``scripts/check_signal_layers.py``).
 - Scan shift through all eight chains and the reset-from-X simulation pass on the final netlist.
