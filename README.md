@@ -28,6 +28,7 @@ sign-off run 005), except where a row names another run. **The design is not sig
 | Throughput | 1000 samples per 1000 cycles at `mrx_data` and `dac_data` | 1000 and 1000 | bench `workload`, sign-off `goals` figures |
 | Insertion delay from the pad | at most 3.5 ns | 1.976 to 2.282 ns | `make check-clock`, final DEF, run 004 |
 | Clock skew | at most 0.6 ns | 0.307 ns | `make check-clock`, run 004 |
+| Clock-pin slew | at most 150 ps at the typical corner | 160.9 ps at 4 of 5,438 pins | sign-off `clocks`, run 005 |
 | Port budgets (ADC, DAC, modem, SPI) | as locked | met | sign-off `slack`, run 005 |
 | Core utilization | 52% sizes the outline | 52.09% at the floorplan; 54.74% after tree, repair, spares and decap | floorplan; `make check-utilization` |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond-pad ports on TopMetal2 fail sign-off `routing` | `make check-signal-layers`; run 005 |
@@ -50,7 +51,7 @@ Closed:
   swap and stitch, placement; CI through placement with equivalence, early sign-off and the
   floorplan and scan rules.
 - A first full layout pass to a filled GDS with pad ring and seal ring, and a whole sign-off run
-  on it in every mode.
+  on it in every mode, whose DRC deck did not finish.
 - RTL freeze at commit 3229a92 (`doc/plan.rst`, "RTL freeze").
 
 Open (each row is in `signoff/pending` with its figure):
