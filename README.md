@@ -107,7 +107,8 @@ SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy. It regenerates the b
 compares them with the committed ones, runs the sign-off command's lock, design and bench checks,
 synthesizes and places the chip, runs the reset and scan simulations, proves the placed netlist
 equal to the RTL, runs the sign-off command's early checks on the placed DEF, and holds the
-placed design to the floorplan and scan rules. It prints `N passed, N failed` at the end.
+placed design to the floorplan and scan rules. It prints `N passed, N failed` at the end; on a
+clean clone it took 15 minutes, 12 of them in the bench, coverage and mutant checks.
 
 `make place`, `make cts`, `make route`, `make finish` and `make signoff` run the flow stage by
 stage; each stage saves a DEF in `build/flow/def/`. `build/` may be a link to a cache folder.
