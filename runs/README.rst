@@ -81,5 +81,6 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 763,224
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
-``004_layout_pass.rst`` and ``005_whole_signoff.rst``. The flow keeps every run's logs under
+``004_layout_pass.rst``, ``005_whole_signoff.rst`` and ``006_own_checks.rst`` (the own checks
+on bad inputs). The flow keeps every run's logs under
 ``build/``, which is not committed.
