@@ -35,3 +35,11 @@ After the run:
 Coverage was 98.1% of lines and 94.6% of branches. Gate-level simulation passed on the
 synthesized and final netlists from three random starts and from all ones. The ``rtl`` check
 rests 431 of 17,417 compare points (the AGC's gain register among them) on 20,000 random cycles.
+
+DRC alone
+---------
+
+``--only drc`` was run again on the same GDS. Its front and well decks found nothing. The back
+deck found 1,129 markers, of which 1,099 are Pad.fR (noted, not counted) and 30 count: V2.c,
+V3.c and V4.c 8 each, Pas.c 5 and one more. The density deck was still on the Metal1 fill rules
+after 24 minutes when this record was written, so density is still not read.
