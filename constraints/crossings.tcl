@@ -11,8 +11,9 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks mtx_clk]
 
 # SPI REQUESTS AND READ DATA
-# spi_sck is asynchronous. The write and read toggles cross through cell_sync, and the address and
-# write data are held from the end of the frame until the synchronized toggle loads them.
+# spi_sck is asynchronous. The write and read toggles and the idle flag cross through cell_sync, and
+# the address and write data are held from the end of the frame until the synchronized toggle loads
+# them.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk_sample]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_sample]
@@ -21,13 +22,6 @@ set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_sample]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks spi_sck]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks spi_sck]
-
-# CHIP SELECT INTO THE SAMPLE DOMAIN
-# spi_cs_n also enters the sample domain through cell_sync, where it is asynchronous. There it is
-# bounded like the other control pins, from its delay against clk_sample.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_sample]
-# The host's 20 ns against spi_sck says nothing about when the sample clock sees chip select.
-set_false_path -from [get_clocks spi_sck] -through [get_pins u_pad_spi_cs_n/p2c] -to [get_clocks clk_sample]
 
 # ASYNCHRONOUS INPUTS
 # rst_n asserts asynchronously and is released through two-flop synchronizers in each domain.
@@ -41,8 +35,8 @@ set_false_path -hold -from [get_ports uart_rx]
 
 # ASYNCHRONOUS OUTPUTS
 # uart_tx is a UART line, and irq and alarm_n are levels that the host reads without the sample
-# clock. Their 16 mA pads take about 5.6 ns into the board's 10 pF, so they are bounded from the
-# launching register rather than timed against a sample-clock edge at the pad.
+# clock. Their 30 mA pads take about 4.1 ns into the board's 10 pF at the slow corner, so they are
+# bounded from the launching register rather than timed against a sample-clock edge at the pad.
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports {irq alarm_n uart_tx}]
 # No receiver samples them on a clock edge, so there is no hold relation.
 set_false_path -hold -to [get_ports {irq alarm_n uart_tx}]

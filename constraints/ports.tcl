@@ -43,9 +43,6 @@ set_output_delay -clock mrx_clk -clock_fall -min 0.0 -add_delay $mrx_outputs
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 set_input_delay -clock spi_sck -clock_fall -max 20.0 $spi_inputs
 set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
-# Chip select also reaches a synchronizer in the sample domain, like the other control pins.
-set_input_delay -clock clk_sample -max 5.0 -add_delay [get_ports spi_cs_n]
-set_input_delay -clock clk_sample -min 0.0 -add_delay [get_ports spi_cs_n]
 set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 

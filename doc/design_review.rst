@@ -140,8 +140,9 @@ Second round
      - A frame that spans ``rst_n`` can complete, load part of its address, or send a request
        with cleared fields.
      - serious
-     - A register-side flag set by reset and cleared by a synchronized high ``spi_cs_n``;
-       requests are discarded while it is set.
+     - A register-side flag set by reset and cleared by the SPI side's idle flag (chip select
+       high with no ``spi_sck`` edge since), seen through a synchronizer; requests are discarded
+       while it is set.
      - Bench run ``resets`` (``rst_n`` pulse in mid-frame at three bit positions).
    * - 19
      - Capture paths between domains on the common test clock were timed in no mode, so hold

@@ -568,11 +568,15 @@ Resets
 ``rst_n`` asserts asynchronously and is released through a two-flop synchronizer in each
 clock domain. DP_RST and MTX_RST are released through their own synchronizers, so the
 datapath's cycle 0 is the third ``clk_sample`` edge after the edge that clears DP_RST. A frame on
-SPI that overlaps ``rst_n`` is dropped: ``rst_n`` sets a flag in the register side that only a
-high ``spi_cs_n``, seen through a synchronizer, clears, and requests are discarded while it is
-set. The register side leaves ``rst_n`` through its synchronizer at the second ``clk_sample`` edge
-after ``rst_n`` rises, so a frame whose ``spi_cs_n`` falls before the third edge is dropped in
-the same way. No port accepts a transfer while the logic behind it is in reset.
+SPI that overlaps ``rst_n`` is dropped. The SPI side keeps an idle flag, which is set while
+``spi_cs_n`` is high, is cleared by the first rising ``spi_sck`` edge of a frame and ignores
+``rst_n``. ``rst_n`` sets a guard flag in the register side that only the idle flag, seen through
+a synchronizer, clears, and requests are discarded while the guard is set. The register side
+leaves ``rst_n`` through its synchronizer at the second ``clk_sample`` edge after ``rst_n`` rises
+and samples the idle flag from the third edge on. A frame is therefore dropped when any of its
+rising ``spi_sck`` edges comes before the third edge after ``rst_n`` rises, and taken whole when
+its first rising edge comes at least two ``clk_sample`` periods after that edge. No port accepts
+a transfer while the logic behind it is in reset.
 
 In test mode every asynchronous reset pin follows ``rst_n`` alone, the synchronizers are
 bypassed, and the resets driven by CTRL bits and by ``spi_cs_n`` are inactive. The macros'

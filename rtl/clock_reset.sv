@@ -17,7 +17,8 @@ module clock_reset (
   output logic rst_fifo_wr_n,
   output logic rst_fifo_rd_n,
   output logic rst_spi_n,
-  output logic spi_frame_rst_n
+  output logic spi_frame_rst_n,
+  output logic spi_idle_set_n
 );
 
   logic spi_sck_muxed;
@@ -99,6 +100,7 @@ module clock_reset (
   // The bypass muxes are kept cells, so that the pin reset reaches only flop reset pins in every
   // mode and never merges into the clock-gate enables that use these resets.
   logic spi_frame_sync_n;
+  logic spi_idle_sync_n;
 
   cell_reset_mux u_rst_sample_mux (
     .rst0_n(sync_sample_n),
@@ -144,6 +146,16 @@ module clock_reset (
     .rst1_n(rst_n_pad),
     .sel(test_mode),
     .rst_out_n(spi_frame_rst_n)
+  );
+
+  // Chip select alone, without rst_n, sets the SPI side's idle flag.
+  assign spi_idle_sync_n = ~spi_cs_n;
+
+  cell_reset_mux u_spi_idle_mux (
+    .rst0_n(spi_idle_sync_n),
+    .rst1_n(rst_n_pad),
+    .sel(test_mode),
+    .rst_out_n(spi_idle_set_n)
   );
 
 endmodule

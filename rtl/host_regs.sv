@@ -5,7 +5,7 @@ module host_regs #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         spi_cs_n,
+  input  logic         spi_idle,
   input  logic         wr_toggle,
   input  logic         rd_toggle,
   input  logic [15:0]  req_addr,
@@ -133,7 +133,7 @@ module host_regs #(
   cell_sync u_cs_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(spi_cs_n),
+    .d(spi_idle),
     .q(cs_high)
   );
 
@@ -152,7 +152,8 @@ module host_regs #(
   );
 
   // A frame cut by the chip reset can still end in a toggle built from half a frame.
-  // Toggles are therefore dropped after reset until chip select has been seen high.
+  // Toggles are therefore dropped after reset until the SPI side reports chip select high with no
+  // spi_sck edge since.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       guard_q <= 1'b1;

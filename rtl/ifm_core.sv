@@ -34,6 +34,7 @@ module ifm_core #(
   logic rst_fifo_rd_n;
   logic rst_spi_n;
   logic spi_frame_rst_n;
+  logic spi_idle_set_n;
 
   // RECEIVE PATH
   logic signed [11:0] adc_sample;
@@ -75,6 +76,7 @@ module ifm_core #(
   // HOST INTERFACE
   logic        wr_toggle;
   logic        rd_toggle;
+  logic        spi_idle;
   logic [15:0] req_addr;
   logic [15:0] req_wdata;
   logic [15:0] host_rdata;
@@ -207,7 +209,8 @@ module ifm_core #(
     .rst_fifo_wr_n(rst_fifo_wr_n),
     .rst_fifo_rd_n(rst_fifo_rd_n),
     .rst_spi_n(rst_spi_n),
-    .spi_frame_rst_n(spi_frame_rst_n)
+    .spi_frame_rst_n(spi_frame_rst_n),
+    .spi_idle_set_n(spi_idle_set_n)
   );
 
   // RECEIVE DATAPATH
@@ -505,6 +508,7 @@ module ifm_core #(
     .clk(clk_spi),
     .rst_n(rst_spi_n),
     .frame_rst_n(spi_frame_rst_n),
+    .idle_set_n(spi_idle_set_n),
     .scan_en(scan_en),
     .mosi(spi_mosi),
     .miso(spi_miso),
@@ -513,7 +517,8 @@ module ifm_core #(
     .wr_toggle(wr_toggle),
     .rd_toggle(rd_toggle),
     .req_addr(req_addr),
-    .req_wdata(req_wdata)
+    .req_wdata(req_wdata),
+    .idle(spi_idle)
   );
 
   host_regs #(
@@ -522,7 +527,7 @@ module ifm_core #(
     .clk(clk_sample),
     .rst_n(rst_sample_n),
     .scan_en(scan_en),
-    .spi_cs_n(spi_cs_n),
+    .spi_idle(spi_idle),
     .wr_toggle(wr_toggle),
     .rd_toggle(rd_toggle),
     .req_addr(req_addr),

@@ -3,6 +3,7 @@ module spi_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        frame_rst_n,
+  input  logic        idle_set_n,
   input  logic        scan_en,
   input  logic        mosi,
   output logic        miso,
@@ -11,7 +12,8 @@ module spi_slave (
   output logic        wr_toggle,
   output logic        rd_toggle,
   output logic [15:0] req_addr,
-  output logic [15:0] req_wdata
+  output logic [15:0] req_wdata,
+  output logic        idle
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -34,6 +36,7 @@ module spi_slave (
   logic        data_load;
   logic        address_clk;
   logic        data_clk;
+  logic        idle_q;          // chip select high since the last rising edge
 
   // FRAME POSITION
   assign shift_in = {shift_q[14:0], mosi};
@@ -140,5 +143,19 @@ module spi_slave (
   end
 
   assign miso = out_q[15];
+
+  // IDLE FLAG
+  // The register side learns of a high chip select from this register rather than from the pin,
+  // so that the crossing starts in this domain. The flag stays set until the first rising edge of
+  // a frame, so a frame with no edge before rst_n rises still counts as whole.
+  always_ff @(posedge clk or negedge idle_set_n) begin
+    if (!idle_set_n) begin
+      idle_q <= 1'b1;
+    end else begin
+      idle_q <= 1'b0;
+    end
+  end
+
+  assign idle = idle_q;
 
 endmodule

@@ -110,10 +110,8 @@ reason = "self-test busy level, seen by the SPI frame as status"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spi_cs_n"]
-to = ["u_core.u_host_regs.u_cs_sync.stage_q"]
-modes = ["func", "bist"]
-reason = "chip select level, asynchronous to the sample clock"
+from = ["u_core.u_spi_slave.idle_q"]
+reason = "SPI idle flag: set while chip select is high, cleared by the first spi_sck edge of a frame; read by the register side's reset guard"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -70,7 +70,7 @@ module jaufen_ifm_tb;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic spi_sck = 1'b0;
-  logic spi_cs_n = 1'b1;
+  logic spi_cs_n = 1'b0;   // raised at 1 ns
   logic spi_mosi = 1'b0;
   logic [11:0] mtx_data = 12'd0;
   logic mtx_clk = 1'b0;
@@ -1479,6 +1479,7 @@ module jaufen_ifm_tb;
   task automatic run_resets();
     logic [7:0] status;
     logic [15:0] got;
+    longint release_ps;
     int starts;
     int cut_edges [6];
     int burst_lengths [4] = '{200, 208, 216, 224};
@@ -1618,17 +1619,32 @@ module jaufen_ifm_tb;
     check_read(ADDR_UART_DIV, 16'd868, 16'hFFFF, "UART_DIV after rst_n");
     check_read(ADDR_AGC_GAIN, 16'd256, 16'hFFFF, "AGC_GAIN after rst_n");
 
-    // FRAME IN THE FIRST CYCLE AFTER RST_N
-    // The register side leaves reset two edges after rst_n rises, through its synchronizer, and
-    // its first cycle starts there. A frame that starts one cycle earlier must be dropped.
+    // FRAMES AROUND THE RELEASE OF RST_N
+    // The register side leaves reset two edges after rst_n rises and samples the SPI idle flag
+    // from the third edge on. A frame whose first spi_sck edge comes before that edge must be
+    // dropped; one whose first edge comes after it is taken whole.
+    wait_until(now_ps() + 1700);
+    rst_n = 1'b0;
+    release_ps = now_ps() + 100000;
+    fork
+      begin
+        wait_until(release_ps);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_until(release_ps - 10000);
+        spi_frame(SPI_WRITE, ADDR_UART_DIV, 16'd32, 48, status, got);
+      end
+    join
+    check_read(ADDR_UART_DIV, 16'd868, 16'hFFFF, "frame whose first edge comes before the register side samples");
     wait_until(now_ps() + 1700);
     rst_n = 1'b0;
     wait_until(now_ps() + 100000);
     rst_n = 1'b1;
     spi_align();
     wait_cycles(1);
-    spi_frame(SPI_WRITE, ADDR_UART_DIV, 16'd32, 48, status, got);
-    check_read(ADDR_UART_DIV, 16'd868, 16'hFFFF, "frame starting while the register side is in reset");
+    spi_frame(SPI_WRITE, ADDR_UART_DIV, 16'd24, 48, status, got);
+    check_read(ADDR_UART_DIV, 16'd24, 16'hFFFF, "frame starting in the register side's reset, first edge after");
     wait_until(now_ps() + 1700);
     rst_n = 1'b0;
     wait_until(now_ps() + 100000);
@@ -1781,6 +1797,10 @@ module jaufen_ifm_tb;
     period_ps = longint'(period_ns * 1000.0);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    // Chip select rises once after time zero, as the host's pull-up does at power-up: a two-state
+    // simulator sets the SPI idle flag only on that edge, where the silicon follows the level.
+    wait_until(1000);
+    spi_cs_n = 1'b1;
     fork
       run_clock();
     join_none
