@@ -575,8 +575,8 @@ a synchronizer, clears, and requests are discarded while the guard is set. The r
 leaves ``rst_n`` through its synchronizer at the second ``clk_sample`` edge after ``rst_n`` rises
 and samples the idle flag from the third edge on. A frame is therefore dropped when any of its
 rising ``spi_sck`` edges comes before the third edge after ``rst_n`` rises, and taken whole when
-its first rising edge comes at least two ``clk_sample`` periods after that edge. No port accepts
-a transfer while the logic behind it is in reset.
+its first rising edge comes after that edge. No port accepts a transfer while the logic behind it
+is in reset.
 
 In test mode every asynchronous reset pin follows ``rst_n`` alone, the synchronizers are
 bypassed, and the resets driven by CTRL bits and by ``spi_cs_n`` are inactive. The macros'

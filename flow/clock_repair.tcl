@@ -88,10 +88,8 @@ foreach net [$block getNets] {
 utl::info FLW 33 "$trunks clock trunk nets carry the rule clock_trunk"
 
 # TIMING REPAIR
-# Setup is repaired at the slow corner and hold at the fast one, in the functional mode first. The
-# 16 mA control outputs are left out: their pad alone is over the output budget.
+# Setup is repaired at the slow corner and hold at the fast one, in the functional mode first.
 estimate_parasitics -placement
-set_false_path -to [get_ports {irq alarm_n uart_tx}]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -52,7 +52,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/hooks/save_power_grid.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_placed.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/check_placed.tcl
 

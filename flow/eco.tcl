@@ -27,10 +27,6 @@ proc ::eco_slack {label} {
 set mode $::env(ECO_MODE)
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-# The 16 mA control outputs miss on their pad delay alone, which no repair can change.
-if {$mode ne "shift"} {
-  set_false_path -to [get_ports {irq alarm_n uart_tx}]
-}
 
 set rules $platform/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rules

@@ -17,7 +17,7 @@ PAD_WIDTH = 80.0
 BONDPAD = 70.0
 SEAL_OFFSET = 70.0
 PADS_PER_SIDE = 21
-RING_GAP = 40.0  # pad inner edge to core, holds the TopMetal2 core ring
+RING_GAP = 40.0  # pad inner edge to core, holds the TopMetal1 and TopMetal2 core ring
 
 # FLOORPLAN TARGETS
 UTILIZATION = 0.52
@@ -198,6 +198,13 @@ def main():
                   "sg13g2_Filler400 sg13g2_Filler200"
         for side in ("north", "east", "south", "west"):
             out.write(f"place_io_fill -row IO_{side.upper()} {fillers}\n")
+        # The pad ring's rails take the chip's supply nets before abutment joins them; otherwise
+        # abutment makes rail nets of its own, which no strap can reach from the core ring.
+        out.write("\n# SUPPLY NETS OF THE PAD RING\n")
+        for net, pin, kind in (("VDD", "vdd", "-power"), ("VSS", "vss", "-ground"),
+                               ("IOVDD", "iovdd", "-power"), ("IOVSS", "iovss", "-ground")):
+            out.write(f"add_global_connection -net {net} -pin_pattern {{^{pin}$}} {kind}\n")
+        out.write("global_connect\n")
         out.write("connect_by_abutment\n\n")
         out.write("# BOND PADS\n")
         every = [name for side in sides.values() for _, name in sorted(side)]

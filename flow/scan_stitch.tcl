@@ -1,5 +1,3 @@
-write_def $::env(STAGE_DEF_DIR)/5_global_place.def
-
 # SCAN STITCH BY LOCATION
 # Eight chains. Chain k enters on the adc_data[k] pad net and ends on the flop that drives
 # dac_data[k]. Each chain takes a band of the die from south to north, in the order of the ADC pads,

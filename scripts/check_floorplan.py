@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import power_sources
+
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 HALO_PIN = 40.0
@@ -113,6 +115,16 @@ def source_through_buffers(net, nets, pin_net, components):
             return net
         net = pin_net.get((drivers[0][0], "A"))
     return net
+
+
+def special_connections(path):
+    """Instance pins named in each special net's header, '*' for every instance."""
+    text = section(open(path).read(), "SPECIALNETS")
+    found = {}
+    for entry in re.split(r"\n\s*- ", text)[1:]:
+        header = entry.split("+")[0]
+        found[entry.split()[0]] = set(re.findall(r"\( (\S+) (\S+) \)", header))
+    return found
 
 
 def overlaps(a, b):
@@ -245,6 +257,30 @@ def main():
         faults.append(f"the supply has no {SUPPLY_TOP} ring")
     print(f"layers: signals {settings.get('MIN_ROUTING_LAYER')}..{settings.get('MAX_ROUTING_LAYER')}, "
           f"supply up to {SUPPLY_TOP}")
+
+    # SUPPLY PADS
+    # Each core supply pad must sit on VDD or VSS itself, and a strap of that net must join the pad
+    # ring's rail to the core ring within one pad pitch and a half of the pad.
+    supplies = special_connections(args.def_path)
+    ring_nets = sorted(net for net in supplies if net.endswith("_RING"))
+    if ring_nets:
+        faults.append(f"the pad ring has nets of its own: {', '.join(ring_nets)}")
+    pad_die, supply_pads, straps = power_sources.read_def(args.def_path)
+    fed = 0
+    for name, pad in sorted(supply_pads.items()):
+        net = "VDD" if name.startswith(power_sources.PADS["VDD"]) else "VSS"
+        pin = net.lower()
+        if not {("*", pin), (name, pin)} & supplies.get(net, set()):
+            faults.append(f"{name} is not on {net}")
+            continue
+        side = power_sources.pad_side(pad, pad_die)
+        near = [s for s in power_sources.pad_straps(pad, side, straps.get(net, []), pad_die)
+                if s[1] <= power_sources.PAD_PITCH_LIMIT]
+        if not near:
+            faults.append(f"no {net} strap joins the rail at {name} to the core ring")
+            continue
+        fed += 1
+    print(f"supply pads: {fed} of {len(supply_pads)} on their net with a strap to the core ring")
 
     # SCAN CHAINS
     pin_net = {}

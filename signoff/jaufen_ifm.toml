@@ -152,11 +152,13 @@ name = ["u_pad_mrx_data_*/pad", "u_pad_mrx_clk/pad", "u_pad_dac_data_*/pad", "u_
 reason = "the 10 pF board load lies above the pads' Liberty capacitance limit but within their delay tables"
 
 # STATIC IR DROP FROM THE CORE SUPPLY PADS
-# Each feed point lies on the TopMetal2 core ring where a core supply pad faces it. The two lines
-# below are printed by scripts/power_sources.py from the power-grid DEF.
+# Each core supply pad feeds the pad ring's rail, and straps join the rail to the core ring at the
+# pad pitch. The feed points are the straps of the pad's net that land on the rail next to each
+# pad, the nearest on either side; the rail's own resistance between pad and strap is left out.
+# The two lines below are printed by scripts/power_sources.py from the power-grid DEF.
 [power]
-sources.VDD = [["TopMetal2", 2286.68, 1024.00], ["TopMetal2", 373.00, 2283.44], ["TopMetal2", 1954.00, 2283.44], ["TopMetal2", 373.00, 339.88], ["TopMetal2", 1954.00, 339.88], ["TopMetal2", 339.88, 1210.00]]
-sources.VSS = [["TopMetal2", 2272.68, 373.00], ["TopMetal2", 2272.68, 1954.00], ["TopMetal2", 1024.00, 2269.44], ["TopMetal2", 1024.00, 353.88], ["TopMetal2", 353.88, 466.00], ["TopMetal2", 353.88, 1954.00]]
+sources.VDD = [["TopMetal2", 2336.00, 911.00], ["TopMetal2", 2336.00, 1096.99], ["TopMetal2", 446.00, 2334.00], ["TopMetal2", 1934.00, 2334.00], ["TopMetal2", 2027.00, 2334.00], ["TopMetal2", 446.00, 291.00], ["TopMetal2", 1934.00, 291.00], ["TopMetal2", 2027.00, 291.00], ["TopMetal2", 289.00, 1096.99], ["TopMetal2", 289.00, 1282.99]]
+sources.VSS = [["TopMetal2", 2316.00, 379.65], ["TopMetal2", 2316.00, 1867.65], ["TopMetal2", 2316.00, 1960.65], ["TopMetal1", 951.00, 2314.00], ["TopMetal1", 1044.00, 2314.00], ["TopMetal1", 951.00, 311.00], ["TopMetal1", 1044.00, 311.00], ["TopMetal2", 309.00, 379.65], ["TopMetal2", 309.00, 472.65], ["TopMetal2", 309.00, 1867.65], ["TopMetal2", 309.00, 1960.65]]
 
 # DECKS
 # The kit's extra rules run on one core and would double the run on a die of 7 mm2; a release run
