@@ -52,7 +52,7 @@ $(NETLIST): $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.py flow/pins.csv flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
-    flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl $(wildcard flow/hooks/*.tcl) $(wildcard constraints/*)
+    flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pad_straps.tcl $(wildcard flow/hooks/*.tcl) $(wildcard constraints/*)
 	mkdir -p $(STAGE_DEFS)
 	python3 flow/floorplan.py --netlist $(NETLIST) --pins flow/pins.csv --lef $(FLOORPLAN_LEFS) --out $(FLOORPLAN_OUT)
 	$(ORFS) clean_synth clean_floorplan clean_place
@@ -61,7 +61,8 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.py flow/pins.csv flow/conf
 # PLACEMENT: global placement, scan stitch, resizing, detailed placement and the placed-design checks
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/check_mode.tcl flow/hooks/repair_placed.tcl
+$(PLACED_DEF): $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/output_registers.tcl flow/check_mode.tcl \
+    flow/hooks/global_placed.tcl flow/hooks/repair_placed.tcl
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	for mode in func bist; do \
@@ -129,7 +130,8 @@ $(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl
 # FINISH: metal fill, final report, seal ring and the merged GDS with pads and bond pads
 SEAL_RING := $(FINAL_DIR)/sealring.gds
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-DIE_SIZE = $(word 4,$(shell grep DIE_AREA $(FLOORPLAN_OUT)/floorplan.mk))
+# floorplan.mk writes "export DIE_AREA = 0 0 X Y": the seventh word is the width.
+DIE_SIZE = $(word 7,$(shell grep DIE_AREA $(FLOORPLAN_OUT)/floorplan.mk))
 
 finish: $(FINAL_GDS)
 
