@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 -include tools/checks.mk
 -include tools/layout_checks.mk
+-include tools/handoff.mk
 
 SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
 
