@@ -14,6 +14,7 @@ module jaufen_ifm_tb;
   localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0003;
   localparam logic [15:0] ADDR_BIST_RESULT = 16'h0004;
   localparam logic [15:0] ADDR_PILOT_LO_FREQ = 16'h0006;
+  localparam logic [15:0] ADDR_PILOT_HI_FREQ = 16'h0008;
   localparam logic [15:0] ADDR_PILOT_DUMP = 16'h000A;
   localparam logic [15:0] ADDR_TILT_BASE = 16'h000B;
   localparam logic [15:0] ADDR_LOSS_REF = 16'h000C;
@@ -21,7 +22,9 @@ module jaufen_ifm_tb;
   localparam logic [15:0] ADDR_AGC_BASE = 16'h000E;
   localparam logic [15:0] ADDR_AGC_SLOPE = 16'h000F;
   localparam logic [15:0] ADDR_AGC_GAIN = 16'h0010;
+  localparam logic [15:0] ADDR_TLM_BIT_DIV = 16'h0014;
   localparam logic [15:0] ADDR_UART_DIV = 16'h0015;
+  localparam logic [15:0] ADDR_TLM_FRAME_LEN = 16'h0016;
   localparam logic [15:0] ADDR_TLM_RX_THRESH = 16'h0017;
   localparam logic [15:0] ADDR_LOG_DIV = 16'h0018;
   localparam logic [15:0] ADDR_PILOT_LO_LEVEL = 16'h0021;
@@ -30,12 +33,15 @@ module jaufen_ifm_tb;
   localparam logic [15:0] ADDR_AGC_GAIN_NOW = 16'h0026;
   localparam logic [15:0] ADDR_ADC_OVR_COUNT = 16'h0028;
   localparam logic [15:0] ADDR_TLM_TX_LEVEL = 16'h0029;
+  localparam logic [15:0] ADDR_TLM_RX_LEVEL = 16'h002A;
   localparam logic [15:0] ADDR_CANCEL_TAPS = 16'h003F;
 
   localparam logic [15:0] CTRL_DP_RST = 16'h0001;
   localparam logic [15:0] CTRL_MTX_RST = 16'h0002;
   localparam logic [15:0] CTRL_LOG_EN = 16'h0008;
   localparam logic [15:0] CTRL_AGC_MANUAL = 16'h0010;
+  localparam logic [15:0] CTRL_TLM_TX_EN = 16'h0020;
+  localparam logic [15:0] CTRL_TLM_RX_EN = 16'h0040;
   localparam logic [15:0] CTRL_TABLE_SWAP = 16'h0100;
   localparam logic [15:0] CTRL_BIST_START = 16'h0200;
 
@@ -58,7 +64,7 @@ module jaufen_ifm_tb;
   localparam int PROBE_WINDOW = 1 << PROBE_DUMP;
   localparam int PROBE_ALARM_CYCLE = PROBE_WINDOW + 7;
   localparam logic [23:0] PROBE_LO_FREQ = 24'h3D70A4;   // 24 MHz, on the receive filter's slope
-  localparam logic [23:0] PROBE_HI_FREQ = 24'h733333;
+  localparam logic [23:0] PROBE_HI_FREQ = 24'h600000;   // 37.5 MHz, where bit 4 of the cosine stuck at 1 moves the level
   localparam logic [7:0] PROBE_CHARACTER = 8'hA5;
   localparam logic [15:0] IRQ_FAULTS = 16'h10B0;   // FIFO underflow and overflow, UART framing, TLM_TX_OVERFLOW
 
@@ -126,6 +132,7 @@ module jaufen_ifm_tb;
   int cancel_taps = 0;
   int probe_checks_pending = 0;
   int chip_reset_count = 0;
+  bit adc_tone_on = 1'b0;
 
   // TILT TABLE COPY
   bit table_active = 1'b0;
@@ -742,6 +749,15 @@ module jaufen_ifm_tb;
     stream_gap_allowed = 1'b0;
   endtask
 
+  // Samples of plus and minus 1024 at half the sample rate, which the receive filter passes at unity gain.
+  task automatic drive_adc_tone();
+    while (adc_tone_on) begin
+      @(negedge clk_sample);
+      if (adc_tone_on)
+        adc_data = adc_data == 12'h400 ? 12'hC00 : 12'h400;
+    end
+  endtask
+
   // TILT TABLES
   task automatic swap_tables_in_reset();
     logic [15:0] value;
@@ -796,6 +812,8 @@ module jaufen_ifm_tb;
     spi_write(ADDR_IRQ_ENABLE, irq_enable);
     spi_write(ADDR_PILOT_LO_FREQ, PROBE_LO_FREQ[15:0]);
     spi_write(ADDR_PILOT_LO_FREQ + 16'd1, 16'(PROBE_LO_FREQ[23:16]));
+    spi_write(ADDR_PILOT_HI_FREQ, PROBE_HI_FREQ[15:0]);
+    spi_write(ADDR_PILOT_HI_FREQ + 16'd1, 16'(PROBE_HI_FREQ[23:16]));
     spi_write(ADDR_PILOT_DUMP, 16'(PROBE_DUMP));
     spi_write(ADDR_TILT_BASE, 16'h00FF);
     spi_write(ADDR_LOSS_REF, 16'd255);
@@ -1083,6 +1101,110 @@ module jaufen_ifm_tb;
     mtx_clk = 1'b0;
     mtx_data = 12'd0;
     $display("case %s: %0d errors", name, errors - errors_before);
+  endtask
+
+  // TELEMETRY LOOP RUN
+  // The DAC is looped back to the ADC, so an outbound frame returns through the inbound demodulator and
+  // leaves on uart_tx. A character takes longer than an inbound byte, so the inbound buffer backs up.
+  localparam int LOOP_UART_DIV = 40;
+  localparam int LOOP_BIT_DIV = 32;
+  localparam int LOOP_PAYLOAD = 32;
+  localparam int LOOP_BYTES = LOOP_PAYLOAD + 1;
+  localparam int LOOP_CHARACTER_CYCLES = 10 * LOOP_UART_DIV + 4;
+  localparam int LOOP_FRAME_CYCLES = (16 + 8 * LOOP_PAYLOAD) * LOOP_BIT_DIV;
+  localparam logic [15:0] LOOP_FRAME_LEN = 16'd40;     // acts as 32
+  localparam logic [15:0] LOOP_THRESHOLD = 16'd1280;   // about half the envelope of the carrier at its reset amplitude
+  localparam logic [15:0] LOOP_SPARE_ENTRY = 16'h20C0;
+
+  bit loop_on = 1'b0;
+
+  task automatic run_coax_loop();
+    while (loop_on) begin
+      @(negedge clk_sample);
+      if (loop_on)
+        adc_data = dac_data;
+    end
+  endtask
+
+  function automatic logic [7:0] loop_byte(input int index);
+    return 8'(8'h3B + index * 8'h4D);
+  endfunction
+
+  task automatic run_telemetry_loop();
+    logic [15:0] got;
+    longint first_start_ps;
+    longint last_start_ps;
+    longint carrier_ps;
+    longint frame_end_ps;
+    longint limit_ps;
+    int errors_before;
+    errors_before = errors;
+    deadline_ps = now_ps() + 64'd2_000_000_000;
+    chip_reset();
+    uart_divider = LOOP_UART_DIV;
+    spi_write(ADDR_UART_DIV, 16'(LOOP_UART_DIV));
+    spi_write(ADDR_TLM_BIT_DIV, 16'(LOOP_BIT_DIV));
+    spi_write(ADDR_TLM_FRAME_LEN, LOOP_FRAME_LEN);
+    spi_write(ADDR_TLM_RX_THRESH, LOOP_THRESHOLD);
+    spi_write(LOOP_SPARE_ENTRY, 16'(loop_byte(LOOP_BYTES)));
+    release_datapath(CTRL_MTX_RST | CTRL_TLM_TX_EN | CTRL_TLM_RX_EN, 1'b0);
+    uart_received.delete();
+    loop_on = 1'b1;
+    fork
+      run_coax_loop();
+    join_none
+
+    // OUTBOUND CHARACTERS
+    first_start_ps = now_ps() + 20 * period_ps;
+    last_start_ps = first_start_ps + longint'(LOOP_PAYLOAD - 1) * LOOP_CHARACTER_CYCLES * period_ps;
+    fork
+      automatic longint start = first_start_ps;
+      for (int i = 0; i < LOOP_BYTES; i++)
+        uart_send(loop_byte(i), 1'b0, start + longint'(i) * LOOP_CHARACTER_CYCLES * period_ps);
+    join_none
+
+    // FRAME START
+    // The frame waits for the 32nd byte, which is stored at the middle of its stop bit.
+    carrier_ps = NEVER;
+    while (carrier_ps == NEVER && now_ps() < last_start_ps + 11 * LOOP_UART_DIV * period_ps) begin
+      wait_cycles(1);
+      if (dac_data !== 12'd0)
+        carrier_ps = now_ps();
+    end
+    if (carrier_ps == NEVER)
+      fail("no outbound frame once 32 bytes waited with TLM_FRAME_LEN at 40");
+    else if (carrier_ps < last_start_ps + 9 * LOOP_UART_DIV * period_ps)
+      fail($sformatf("outbound frame started at %0d ns, before the 32nd byte was stored", carrier_ps / 1000));
+    else
+      $display("outbound frame started %0d cycles after the start bit of the 32nd byte",
+               (carrier_ps - last_start_ps) / period_ps);
+
+    // HOST READS DURING THE FRAME
+    // A host read of the outbound buffer passes through the macro's output register, which also feeds the
+    // framer's next byte. A read must leave the frame unchanged.
+    frame_end_ps = carrier_ps == NEVER ? now_ps() : carrier_ps + longint'(LOOP_FRAME_CYCLES) * period_ps;
+    while (now_ps() < frame_end_ps - 300 * period_ps)
+      check_read(LOOP_SPARE_ENTRY, 16'(loop_byte(LOOP_BYTES)), 16'hFFFF, "outbound buffer read during a frame");
+    spi_read(ADDR_TLM_RX_LEVEL, got);
+    if (got < 16'd4)
+      fail($sformatf("TLM_RX_LEVEL is %0d at the end of the frame, so no backlog built up for uart_tx", got));
+
+    // INBOUND CHARACTERS
+    limit_ps = frame_end_ps + longint'(LOOP_PAYLOAD + 4) * LOOP_CHARACTER_CYCLES * period_ps;
+    while (uart_received.size() < LOOP_PAYLOAD && now_ps() < limit_ps)
+      wait_cycles(LOOP_UART_DIV);
+    wait_cycles(20 * LOOP_UART_DIV);
+    if (uart_received.size() != LOOP_PAYLOAD)
+      fail($sformatf("uart_tx sent %0d bytes of the looped frame, expected %0d", uart_received.size(), LOOP_PAYLOAD));
+    for (int i = 0; i < LOOP_PAYLOAD && i < uart_received.size(); i++)
+      if (uart_received[i] !== loop_byte(i))
+        fail($sformatf("looped byte %0d is 0x%02h on uart_tx, expected 0x%02h", i, uart_received[i], loop_byte(i)));
+    check_read(ADDR_TLM_TX_LEVEL, 16'd1, 16'hFFFF, "TLM_TX_LEVEL keeps the byte beyond the frame");
+    check_read(ADDR_TLM_RX_LEVEL, 16'd0, 16'hFFFF, "TLM_RX_LEVEL once uart_tx has sent the frame");
+    check_read(ADDR_STATUS, 16'h0100, 16'h3180, "TLM_RX_FRAME set, UART_FRAMING and buffer overflows clear");
+    loop_on = 1'b0;
+    dp_running = 1'b0;
+    $display("telemetry loop: %0d errors", errors - errors_before);
   endtask
 
   // SPI RUN
@@ -1592,6 +1714,11 @@ module jaufen_ifm_tb;
     check_status_bit(STATUS_FIFO_OVERFLOW, 1'b0, "FIFO_OVERFLOW after the transmit resets");
 
     // CHIP RESET DURING A FRAME
+    // Receive and transmit samples run into the reset, and both buses must be 0 before the next clock edge.
+    adc_tone_on = 1'b1;
+    fork
+      drive_adc_tone();
+    join_none
     dp_running = 1'b0;
     stream_gap_allowed = 1'b1;
     stream_release_ps = NEVER;
@@ -1601,10 +1728,16 @@ module jaufen_ifm_tb;
       spi_frame(SPI_WRITE, ADDR_IRQ_ENABLE, 16'h3FFF, 48, status, got);
       begin
         wait_until(now_ps() + 800300);
+        if (mrx_data === 12'd0 || dac_data === 12'd0)
+          fail($sformatf("no traffic as rst_n falls: mrx_data 0x%03h dac_data 0x%03h", mrx_data, dac_data));
         dp_epoch++;
         rst_n = 1'b0;
+        adc_tone_on = 1'b0;
         dp_quiet = 1'b0;
-        wait_until(now_ps() + 150000);
+        wait_until(now_ps() + 4700);
+        if (mrx_data !== 12'd0 || dac_data !== 12'd0)
+          fail($sformatf("mrx_data 0x%03h and dac_data 0x%03h in the cycle in which rst_n fell, expected 0", mrx_data, dac_data));
+        wait_until(now_ps() + 145300);
         rst_n = 1'b1;
         ctrl_value = CTRL_DP_RST;
         dp_quiet = 1'b1;
@@ -1807,7 +1940,11 @@ module jaufen_ifm_tb;
     wait_cycles(3);
     checks_on = 1'b1;
     case (test_name)
-      "workload", "echo", "fifo_phase_a", "fifo_phase_b", "fifo_phase_c", "telemetry": run_case(test_name);
+      "workload", "echo", "fifo_phase_a", "fifo_phase_b", "fifo_phase_c": run_case(test_name);
+      "telemetry": begin
+        run_case("telemetry");
+        run_telemetry_loop();
+      end
       "fifo_phase": begin
         run_case("fifo_phase_a");
         run_case("fifo_phase_b");
