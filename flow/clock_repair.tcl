@@ -56,6 +56,18 @@ proc ::join_data_leaf {pin pads} {
   $pin connect $best
   $inst setDoNotTouch $kept
   utl::info FLW 32 "[[$pin getInst] getName]/[[$pin getMTerm] getName] joins [$best getName], now [expr {$best_loads + 1}] loads"
+
+  # The joined leaf reaches out to the forwarder beside its pad, which took the slew at its flops
+  # to 163 ps at the typical corner (run 008). Its buffer becomes the strongest one.
+  foreach iterm [$best getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+    if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+      utl::info FLW 34 "[$driver getName] on [$best getName] from [[$driver getMaster] getName] to sg13g2_buf_16"
+      $driver swapMaster $strongest
+    }
+  }
 }
 set ::clock_block $block
 
@@ -105,6 +117,8 @@ unset_case_analysis [get_ports scan_en]
 delete_clock [get_clocks {mtx_clk spi_sck}]
 source [file dirname $::env(FLOW_SDC)]/shift.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] reset_release.tcl]
+::bound_reset_release
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement

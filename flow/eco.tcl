@@ -29,7 +29,8 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set rules $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+source flow/wire_parasitics.tcl
+::extract_for_timing $rules $::env(ECO_ODB).$corner.spef
 ::eco_slack "eco $corner $mode before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -61,6 +62,10 @@ if {$mode eq "func" && $corner eq "slow"} {
   repair_design
   repair_timing -setup -setup_margin 0.0
 }
+if {$mode eq "shift"} {
+  source flow/reset_release.tcl
+  ::bound_reset_release
+}
 repair_timing -hold -hold_margin 0.05
 
 # The self-test mode differs from the functional one only in A_BIST_EN.
@@ -80,7 +85,7 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # AFTER
-extract_parasitics -ext_model_file $rules
+::extract_for_timing $rules $::env(ECO_ODB).$corner.spef
 ::eco_slack "eco $corner $mode after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

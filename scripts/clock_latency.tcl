@@ -44,8 +44,10 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "read from $::env(CLOCK_SPEF)"
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set parasitics "extracted from the routed wires"
+  source flow/wire_parasitics.tcl
+  file mkdir build/checks
+  ::extract_for_timing $platform/rcx_patterns.rules build/checks/clock_latency.spef
+  set parasitics "extracted from the routed wires, port nets at their pin loads"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
