@@ -81,7 +81,7 @@ LAYOUT := $(ORFS) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(CTS_ARGS)"
 
 cts: $(CLOCK_DEF)
 
-$(CLOCK_DEF): $(PLACED_DEF) flow/spare_cells.tcl flow/clock_repair.tcl
+$(CLOCK_DEF): $(PLACED_DEF) flow/spare_cells.tcl flow/clock_repair.tcl flow/reset_release.tcl
 	$(LAYOUT) clean_cts
 	$(LAYOUT) do-cts
 	$(call stage_report,$(RESULTS)/4_cts.odb,placement,cts)
@@ -116,7 +116,7 @@ eco: $(ECO_DEF)
 # One session for each corner and mode, in this order, each on the last one's database.
 ECO_ROUNDS := slow-func slow-shift fast-func fast-shift
 
-$(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl
+$(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl flow/reset_release.tcl flow/wire_parasitics.tcl
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb
 	for round in $(ECO_ROUNDS); do \
 	  ECO_CORNER=$${round%-*} ECO_MODE=$${round#*-} ECO_ODB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(RESULTS)/5_4_eco.odb \
