@@ -24,8 +24,9 @@ proc ::eco_slack {label} {
 }
 
 # Each session reads one mode's SDC afresh and loads one corner, as sign-off does.
+# The last round, sram, only strengthens the drivers of slow SRAM inputs on the finished wires.
 set mode $::env(ECO_MODE)
-read_sdc constraints/$mode.sdc
+read_sdc constraints/[expr {$mode eq "sram" ? "func" : $mode}].sdc
 set_propagated_clock [all_clocks]
 
 set rules $platform/IHP_rcx_patterns.rules
@@ -34,11 +35,35 @@ source flow/wire_parasitics.tcl
 ::eco_slack "eco $corner $mode before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# SRAM INPUT SLEWS
+# The SRAM inputs allow 0.595 ns at the slow corner. Weak buffers whose SRAM pins see over 0.5 ns
+# on the extracted wires are noted here, before any edit turns the wires into estimates, and become
+# sg13g2_buf_4 below.
+set weak_drivers {}
+if {$corner eq "slow"} {
+  foreach pin [get_pins -hierarchical {*.u_macro/A_*}] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.5} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {[lsearch {sg13g2_buf_1 sg13g2_buf_2} [get_property [get_cells $name] ref_name]] >= 0} {
+        dict set weak_drivers $name 1
+      }
+    }
+  }
+}
+
 # Fill cells only, by name: remove_fillers would take the decap cells too.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
 }
 global_route -start_incremental
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
+foreach name [dict keys $weak_drivers] {
+  [[ord::get_db_block] findInst $name] swapMaster $strong
+}
+puts "eco $corner $mode drivers of SRAM inputs over 0.5 ns made sg13g2_buf_4: [dict size $weak_drivers]"
 
 # HOLD INTO THE SRAMS
 # repair_timing mends only a few of the hold misses at the macros' data pins, and once it has run
@@ -46,7 +71,7 @@ global_route -start_incremental
 # its miss at this corner.
 set step [dict get {slow 0.45 fast 0.2} $corner]
 set padded 0
-foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.05] {
+foreach end [expr {$mode eq "sram" ? {} : [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.05]}] {
   set pin [get_full_name [get_property $end endpoint]]
   if {![string match *.u_macro/* $pin]} continue
   set count [expr {int(ceil((0.05 - [get_property $end slack]) / $step))}]
@@ -58,15 +83,19 @@ foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_
 puts "eco $corner $mode delay cells before macro pins: $padded"
 
 # REPAIR
+# Slews are repaired 15% under their limits: sign-off's extraction read 0.630 ns at two SRAM data
+# pins that this session saw at 0.610 against 0.595 (run 009).
 if {$mode eq "func" && $corner eq "slow"} {
-  repair_design
+  repair_design -slew_margin 15
   repair_timing -setup -setup_margin 0.0
 }
 if {$mode eq "shift"} {
   source flow/reset_release.tcl
   ::bound_reset_release
 }
-repair_timing -hold -hold_margin 0.05
+if {$mode ne "sram"} {
+  repair_timing -hold -hold_margin 0.05
+}
 
 # The self-test mode differs from the functional one only in A_BIST_EN.
 if {$mode eq "func"} {
