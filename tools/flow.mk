@@ -114,7 +114,7 @@ $(ROUTED_DEF): $(CLOCK_DEF) flow/fastroute.tcl flow/antenna_repair.tcl flow/deca
 eco: $(ECO_DEF)
 
 # One session for each corner and mode, in this order, each on the last one's database.
-ECO_ROUNDS := slow-func slow-shift fast-func fast-shift
+ECO_ROUNDS := slow-func slow-shift fast-func fast-shift slow-sram
 
 $(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl flow/reset_release.tcl flow/wire_parasitics.tcl
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb
@@ -127,15 +127,18 @@ $(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl flow/reset_release.tcl flow/wire_parasiti
 	done
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
-# FINISH: metal fill, final report, seal ring and the merged GDS with pads and bond pads
+# FINISH: metal fill, final report, seal ring, the merged GDS with pads and bond pads, and our own
+# fill of Activ, GatPoly and Metal1 to Metal4 in it
 SEAL_RING := $(FINAL_DIR)/sealring.gds
+UNFILLED_GDS := $(FINAL_DIR)/jaufen_ifm_unfilled.gds
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 # floorplan.mk writes "export DIE_AREA = 0 0 X Y": the seventh word is the width.
 DIE_SIZE = $(word 7,$(shell grep DIE_AREA $(FLOORPLAN_OUT)/floorplan.mk))
+FILL_CELL_MASTERS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 
 finish: $(FINAL_GDS)
 
-$(FINAL_GDS): $(ECO_DEF)
+$(UNFILLED_GDS): $(ECO_DEF)
 	mkdir -p $(FINAL_DIR)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
 	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$(abspath $(SEAL_RING))
@@ -144,6 +147,12 @@ $(FINAL_GDS): $(ECO_DEF)
 	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(FINAL_DIR)/
 	cp $(RESULTS)/6_final.gds $@
 	$(call stage_report,$(RESULTS)/6_final.odb,extracted,final)
+
+$(FINAL_GDS): $(UNFILLED_GDS) flow/fill_layers.py
+	klayout -b -r flow/fill_layers.py -rd unfilled=$(UNFILLED_GDS) -rd filled=$@ -rd threads=$(THREADS) \
+	  -rd fill_cells="$(FILL_CELL_MASTERS)" > $(FINAL_DIR)/fill_layers.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/fill_layers.log; rm -f $@; exit 1; }
+	grep -E "filler|wrote" $(FINAL_DIR)/fill_layers.log
 
 # SIGN-OFF OF THE WHOLE LAYOUT
 signoff: $(FINAL_GDS)
