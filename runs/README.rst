@@ -79,8 +79,36 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 30 (deck, not final)
      - 763,224
+   * - 007 second layout pass
+     - b4f6f84
+     - GDS
+     - +0.176 (flow, no wires)
+     - 0
+     - +0.050 (flow, no wires)
+     - 0
+     - 0 (router)
+     - 761,533
+   * - 008 whole sign-off
+     - b4f6f84
+     - sign-off, every check
+     - -0.638 (``rst_n`` recovery)
+     - -3.137
+     - met
+     - 0
+     - density deck: 8 rules
+     - 761,533
+   * - 009 ECO with wires, sign-off
+     - 20624b0
+     - sign-off, stopped before drc
+     - +0.035
+     - 0
+     - +0.099 (fast)
+     - 0
+     - not read
+     - 758,045
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
-``004_layout_pass.rst``, ``005_whole_signoff.rst`` and ``006_own_checks.rst`` (the own checks
-on bad inputs). The flow keeps every run's logs under
+``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks
+on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
+``009_eco_with_wires.rst`` and ``010_final_signoff.rst``. The flow keeps every run's logs under
 ``build/``, which is not committed.

@@ -12,34 +12,37 @@ frames, and a memory self-test runs through their BIST ports. The chip is one fl
 
 ![Routed layout](doc/images/layout_routed.png)
 
-The picture is the routed design of the first layout pass (`make picture` on the final DEF): the
-pad ring, the four history banks in one column in the east half, the tilt tables west of
-centre, the telemetry buffers in the south and the logic in the west half.
+The picture is the routed design of run 009 (`make picture` on the final DEF): the pad ring, the
+four history banks in one column in the east half, the tilt tables west of centre, the telemetry
+buffers in the south and the logic in the west half.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` on commit e314931 (layout pass 004 and the whole
-sign-off run 005), except where a row names another run. **The design is not signed off.**
+Figures come from commit 20624b0 (layout run 009) and the sign-off run on it, except where a row
+names another run. **The design is not signed off.**
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample clock | 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | all register paths met in `func`, `shift`, `bist` at slow and fast; `irq`, `alarm_n`, `uart_tx` miss output setup by up to 1.58 ns | sign-off `slack`, run 005 |
-| Hold | 50 ps uncertainty, fast corner | met in every mode (flow: +0.033 ns worst) | sign-off `slack`, run 005; run 004 |
-| Throughput | 1000 samples per 1000 cycles at `mrx_data` and `dac_data` | 1000 and 1000 | bench `workload`, sign-off `goals` figures |
-| Insertion delay from the pad | at most 3.5 ns | 1.976 to 2.282 ns | `make check-clock`, final DEF, run 004 |
-| Clock skew | at most 0.6 ns | 0.307 ns | `make check-clock`, run 004 |
-| Clock-pin slew | at most 150 ps at the typical corner | 160.9 ps at 4 of 5,438 pins | sign-off `clocks`, run 005 |
-| Port budgets (ADC, DAC, modem, SPI) | as locked | met | sign-off `slack`, run 005 |
-| Core utilization | 52% sizes the outline | 52.09% at the floorplan; 54.74% after tree, repair, spares and decap | floorplan; `make check-utilization` |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond-pad ports on TopMetal2 fail sign-off `routing` | `make check-signal-layers`; run 005 |
-| Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | VDD 2.04% at 1x (2.55% at 1.25x) | sign-off `ir`, run 005 |
-| Decap | at least 6% of standard-cell area | 6.44% | `make check-decap`, run 004 |
-| Spares | at least 1.5% of instances, no core point over 250 um | 2.22%, 76 clusters, farthest point 227.6 um | `make check-spares`, run 004 |
-| Antenna, DRC, LVS | clean | antenna clean; LVS clean; DRC 30 markers, density not read | run 005 |
-| Cells | about 32,000 | 38,548 logic cells with six canceller taps | run 001 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.1% and 94.6%; 26 of 30 and 17 of 20 | run 005 and the bench rerun after it |
-| Self-test on the final netlist | passes | passes (sign-off `gatesim` of run `bist`) | run 005 |
-| Scan shift, reset from X | every chain, no unknown output | pass on the final netlist | `make check-scan`, `make check-reset-x` |
+| Sample clock | 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | met in `func`, `shift` and `bist` at every corner: +0.035 ns worst (func, slow) | sign-off `slack`, run 009 |
+| Hold | 50 ps uncertainty | met in every mode and corner: +0.099 ns worst (func, fast) | sign-off `slack`, run 009 |
+| Asynchronous outputs (`irq`, `alarm_n`, `uart_tx`) | 5 ns from register to pin | met | sign-off `slack`, run 009 |
+| Throughput | 1000 samples per 1000 cycles at `mrx_data` and `dac_data` | 1000 and 1000 | bench `workload`, sign-off `goals` |
+| Insertion delay from the pad | at most 3.5 ns | 2.587 to 2.903 ns | `make check-clock`, extracted wires, run 009 |
+| Clock skew | at most 0.6 ns | 0.316 ns | `make check-clock`, run 009 |
+| Clock-pin slew | at most 150 ps at the typical corner | met on every pin | sign-off `clocks`, run 009 |
+| Port budgets (ADC, DAC, modem, SPI) | as locked | met | sign-off `slack`, run 009 |
+| Pin slew and load | Liberty limits | two SRAM data pins at 0.630 ns against 0.595 ns | sign-off `electrical`, run 009 |
+| Core utilization | 52% sizes the outline | 52.0% at the floorplan; 54.65% after tree, repair, spares and decap | floorplan; `make check-utilization`, run 009 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond-pad ports on TopMetal2 fail sign-off `routing` | `make check-signal-layers`; run 009 |
+| Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | VDD 0.19%, VSS 0.18% at 1x (0.24% and 0.23% at 1.25x) | sign-off `ir`, run 009 |
+| Decap | at least 6% of standard-cell area | 6.42% | `make check-decap`, run 009 |
+| Spares | at least 1.5% of instances, no core point over 250 um | 2.23%, 77 clusters, farthest point 227.4 um | `make check-spares`, run 009 |
+| Antenna, LVS | clean | clean | sign-off `antenna`, `lvs`, run 009 |
+| DRC | clean | front, back and well decks clean but for the uncounted pad-ring markers; density deck misses Activ, GatPoly, Metal1 and Metal2 global density and Metal1 to Metal4 windows | sign-off `drc`, run 008 |
+| Cells | about 32,000 | 39,572 after synthesis with six canceller taps | sign-off `size`, run 008 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | coverage passes; 28 of 30 and 19 of 20 | sign-off `coverage` run 009; `mutants` after commit 5d95ae3 |
+| Self-test on the final netlist | passes | passes (sign-off `gatesim` of run `bist`) | run 009 |
+| Scan shift, reset from X | every chain, no unknown output | pass on the final netlist | `make check-scan`, `make check-reset-x`, run 009 |
 
 ## State
 
@@ -48,35 +51,34 @@ Closed:
 - Specification, interface and design review (`doc/`); bit-exact model and cases; the whole RTL
   with `CANCEL_TAPS` = 6; the self-checking testbench with seven runs.
 - Constraints for `func`, `shift` and `bist`; synthesis, floorplan, pad ring, power grid, scan
-  swap and stitch, placement; CI through placement with equivalence, early sign-off and the
-  floorplan and scan rules.
-- A first full layout pass to a filled GDS with pad ring and seal ring, and a whole sign-off run
-  on it in every mode, whose DRC deck did not finish.
-- RTL freeze at commit 3229a92 (`doc/plan.rst`, "RTL freeze").
+  swap and stitch, placement, clock tree, routing, ECO; CI through placement with equivalence,
+  early sign-off and the floorplan and scan rules.
+- RTL freeze at commit 3229a92, with one later change (the SPI idle flag, fa5e90d) for a sign-off
+  report (`doc/plan.rst`, "RTL freeze").
+- The core supply pads sit on VDD and VSS and are strapped to the core ring at every pad slot;
+  every rail of the core grid is fed (IR drop under 0.2%).
+- Whole sign-off runs 008 and 009 in every mode at every corner; timing, clocks, crossings,
+  constraints, IR, LVS and the self-test on the final netlist pass.
+- Hand-off views (`make handoff`).
 
-Open (each row is in `signoff/pending` with its figure):
+Open (each row that sign-off reads is in `signoff/pending`):
 
-- **The core supply pads are not joined to the core ring.** The pads sit on the pad ring's own
-  supply nets; the grid, IR and LVS checks of the sign-off command do not see this, and the IR
-  figure assumes the connection. This must be fixed in the power grid before any release.
-- IR drop on VDD 2.04% against 1.6%.
-- `irq`, `alarm_n` and `uart_tx` against the catch-all 5.0 ns output budget, which the output
-  pad nearly fills alone; the requirements give these asynchronous outputs no budget, so we read
-  the locked limit as misstating them.
-- The `spi_cs_n` crossing into the register side's guard synchronizer: the 20 ns SPI input budget
-  and the 10 ns limit on crossing bounds cannot both hold on that path.
-- Four clock pins at 160.9 ps slew against 150 ps at the typical corner.
-- DRC: 30 markers on the first GDS (via and passivation spacing and one seal-ring rule), and the
-  density deck's result.
+- DRC density: the flow's fill covers Metal2 to TopMetal2 only, so Activ, GatPoly and Metal1 miss
+  their global minima, and Metal2 to Metal4 miss some 800 um windows (run 008).
+- Two SRAM data pins over their slew limit in run 009; the ECO now repairs slews with a 15% margin.
 - Sign-off `routing` counts the bond pads' TopMetal2 port shapes as signal wiring (listed as a
   fault of the command; `scripts/check_signal_layers.py` stands in).
-- Mutant survivors: lost resets of the pilot sine register and of the receive output register,
-  a pilot cosine bit stuck at 1, an inbound UART backlog, the frame-length limit, and a memory
-  clock-gate enable stuck at 1 (power only).
-- Bench weaknesses: pilot levels are compared only through the history entries; the residual
-  leakage power reads 0 after the quiet tail of each case; no test injects a memory fault for
-  the self-test; the bench's own CPU time is about 22 s for the seven runs, but its build takes
-  several minutes.
+- Sign-off `record`: `runs/signoff.csv` has no row yet; it is written by a whole run with
+  `--record`.
+- Mutant survivors: the low pilot's sine register without reset and history bank 3's clock-gate
+  enable stuck at 1 make no difference at the pins; `rd_seen_q` without reset is masked by the
+  reset guard. The prover left the first and the last undecided.
+- Bench weaknesses: pilot levels are log2 in eighths, so a small arithmetic fault passes unless it
+  crosses a step; the looped telemetry carrier is decoded by the chip's own demodulator, not
+  compared sample by sample; no test injects a memory fault for the self-test; outputs are
+  checked idle only from three cycles after a DP_RST write.
+- The layout tool's extraction puts 1.5 pF on each pad's bond-side pin, which the sign-off
+  extraction does not see; the flow leaves the port nets out of its timing (`flow/wire_parasitics.tcl`).
 
 ## Layout of the repository
 
@@ -112,3 +114,6 @@ clean clone it took 15 minutes, 12 of them in the bench, coverage and mutant che
 
 `make place`, `make cts`, `make route`, `make finish` and `make signoff` run the flow stage by
 stage; each stage saves a DEF in `build/flow/def/`. `build/` may be a link to a cache folder.
+`make handoff` writes the hand-off views of the finished layout into `build/handoff/` without
+rerunning a stage: the GDS, the routed netlist with and without supply pins, a LEF abstract,
+Liberty models and SPEF for the slow, typical and fast corners, and one flattened SDC for each mode.
