@@ -106,6 +106,18 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - not read
      - 758,045
+   * - 010 final sign-off
+     - 221436b
+     - sign-off, every check, ``--record``
+     - +0.023
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 757,966
+
+``signoff.csv`` holds the main figures of run 010, written by ``signoff run --record``; sign-off's
+``record`` check compares later runs with it.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks

@@ -12,37 +12,38 @@ frames, and a memory self-test runs through their BIST ports. The chip is one fl
 
 ![Routed layout](doc/images/layout_routed.png)
 
-The picture is the routed design of run 009 (`make picture` on the final DEF): the pad ring, the
+The picture is the routed design of run 010 (`make picture` on the final DEF): the pad ring, the
 four history banks in one column in the east half, the tilt tables west of centre, the telemetry
 buffers in the south and the logic in the west half.
 
 ## Targets and results
 
-Figures come from commit 20624b0 (layout run 009) and the sign-off run on it, except where a row
-names another run. **The design is not signed off.**
+Figures come from commit 221436b (layout of commit 69c6378) and the whole sign-off run 010 on it,
+except where a row names another run. **The design is not signed off.**
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample clock | 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | met in `func`, `shift` and `bist` at every corner: +0.035 ns worst (func, slow) | sign-off `slack`, run 009 |
-| Hold | 50 ps uncertainty | met in every mode and corner: +0.099 ns worst (func, fast) | sign-off `slack`, run 009 |
-| Asynchronous outputs (`irq`, `alarm_n`, `uart_tx`) | 5 ns from register to pin | met | sign-off `slack`, run 009 |
+| Sample clock | 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | met in `func`, `shift` and `bist` at every corner: +0.023 ns worst (release of `rst_n` into the SPI side, func, slow) | sign-off `slack`, run 010 |
+| Hold | 50 ps uncertainty | met in every mode and corner: +0.049 ns worst (tilt table data pin, func, fast) | sign-off `slack`, run 010 |
+| Power | none | 54.4 mW on the bench's workload | sign-off `power`, run 010 |
+| Asynchronous outputs (`irq`, `alarm_n`, `uart_tx`) | 5 ns from register to pin | met | sign-off `slack`, run 010 |
 | Throughput | 1000 samples per 1000 cycles at `mrx_data` and `dac_data` | 1000 and 1000 | bench `workload`, sign-off `goals` |
-| Insertion delay from the pad | at most 3.5 ns | 2.587 to 2.903 ns | `make check-clock`, extracted wires, run 009 |
-| Clock skew | at most 0.6 ns | 0.316 ns | `make check-clock`, run 009 |
-| Clock-pin slew | at most 150 ps at the typical corner | met on every pin | sign-off `clocks`, run 009 |
-| Port budgets (ADC, DAC, modem, SPI) | as locked | met | sign-off `slack`, run 009 |
-| Pin slew and load | Liberty limits | two SRAM data pins at 0.630 ns against 0.595 ns | sign-off `electrical`, run 009 |
-| Core utilization | 52% sizes the outline | 52.0% at the floorplan; 54.65% after tree, repair, spares and decap | floorplan; `make check-utilization`, run 009 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond-pad ports on TopMetal2 fail sign-off `routing` | `make check-signal-layers`; run 009 |
-| Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | VDD 0.19%, VSS 0.18% at 1x (0.24% and 0.23% at 1.25x) | sign-off `ir`, run 009 |
-| Decap | at least 6% of standard-cell area | 6.42% | `make check-decap`, run 009 |
-| Spares | at least 1.5% of instances, no core point over 250 um | 2.23%, 77 clusters, farthest point 227.4 um | `make check-spares`, run 009 |
-| Antenna, LVS | clean | clean | sign-off `antenna`, `lvs`, run 009 |
-| DRC | clean | front, back and well decks clean but for the uncounted pad-ring markers; density deck misses Activ, GatPoly, Metal1 and Metal2 global density and Metal1 to Metal4 windows | sign-off `drc`, run 008 |
+| Insertion delay from the pad | at most 3.5 ns | 2.588 to 2.904 ns | `make check-clock`, extracted wires, run 010 |
+| Clock skew | at most 0.6 ns | 0.316 ns | `make check-clock`, run 010 |
+| Clock-pin slew | at most 150 ps at the typical corner | met on every pin | sign-off `clocks`, run 010 |
+| Port budgets (ADC, DAC, modem, SPI) | as locked | met | sign-off `slack`, run 010 |
+| Pin slew and load | Liberty limits | met (28 of 28) | sign-off `electrical`, run 010 |
+| Core utilization | 52% sizes the outline | 52.0% at the floorplan; 54.64% after tree, repair, spares and decap | floorplan; `make check-utilization`, run 010 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond-pad ports on TopMetal2 fail sign-off `routing` | `make check-signal-layers`; run 010 |
+| Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | VDD 0.194%, VSS 0.175% at 1x; 0.242% and 0.219% at 1.25x | sign-off `ir`, `make check-ir`, run 010 |
+| Decap | at least 6% of standard-cell area | 6.42% | `make check-decap`, run 010 |
+| Spares | at least 1.5% of instances, no core point over 250 um | 2.23%, 77 clusters, farthest point 227.4 um | `make check-spares`, run 010 |
+| Antenna, LVS | clean | clean (LVS 25 of 25 with the fill) | sign-off `antenna`, `lvs`, run 010 |
+| DRC | clean | clean: front, back, well and density decks; 1,099 uncounted markers where the bond pads meet their I/O cells | sign-off `drc`, run 010 |
 | Cells | about 32,000 | 39,572 after synthesis with six canceller taps | sign-off `size`, run 008 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | coverage passes; 28 of 30 and 19 of 20 | sign-off `coverage` run 009; `mutants` after commit 5d95ae3 |
-| Self-test on the final netlist | passes | passes (sign-off `gatesim` of run `bist`) | run 009 |
-| Scan shift, reset from X | every chain, no unknown output | pass on the final netlist | `make check-scan`, `make check-reset-x`, run 009 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | coverage passes; 28 of 30 and 19 of 20 | sign-off `coverage` and `mutants`, run 010 |
+| Self-test on the final netlist | passes | passes (sign-off `gatesim` of run `bist`) | run 010 |
+| Scan shift, reset from X | every chain, no unknown output | pass on the final netlist | `make check-scan`, `make check-reset-x`, run 010 |
 
 ## State
 
@@ -51,25 +52,21 @@ Closed:
 - Specification, interface and design review (`doc/`); bit-exact model and cases; the whole RTL
   with `CANCEL_TAPS` = 6; the self-checking testbench with seven runs.
 - Constraints for `func`, `shift` and `bist`; synthesis, floorplan, pad ring, power grid, scan
-  swap and stitch, placement, clock tree, routing, ECO; CI through placement with equivalence,
-  early sign-off and the floorplan and scan rules.
+  swap and stitch, placement, clock tree, routing, ECO, fill and GDS; CI through placement with
+  equivalence, early sign-off and the floorplan and scan rules.
 - RTL freeze at commit 3229a92, with one later change (the SPI idle flag, fa5e90d) for a sign-off
   report (`doc/plan.rst`, "RTL freeze").
 - The core supply pads sit on VDD and VSS and are strapped to the core ring at every pad slot;
-  every rail of the core grid is fed (IR drop under 0.2%).
-- Whole sign-off runs 008 and 009 in every mode at every corner; timing, clocks, crossings,
-  constraints, IR, LVS and the self-test on the final netlist pass.
+  every rail of the core grid is fed.
+- Whole sign-off runs 008 and 010 in every mode at every corner. In run 010 every check passes
+  but `routing` (a fault of the command, below): `SIGNOFF OPEN`, 28 passed. Its figures are in
+  `runs/signoff.csv`, written by that run with `--record`.
 - Hand-off views (`make handoff`).
 
 Open (each row that sign-off reads is in `signoff/pending`):
 
-- DRC density: the flow's fill covers Metal2 to TopMetal2 only, so Activ, GatPoly and Metal1 miss
-  their global minima, and Metal2 to Metal4 miss some 800 um windows (run 008).
-- Two SRAM data pins over their slew limit in run 009; the ECO now repairs slews with a 15% margin.
 - Sign-off `routing` counts the bond pads' TopMetal2 port shapes as signal wiring (listed as a
-  fault of the command; `scripts/check_signal_layers.py` stands in).
-- Sign-off `record`: `runs/signoff.csv` has no row yet; it is written by a whole run with
-  `--record`.
+  fault of the command; `scripts/check_signal_layers.py` stands in). Retried with sign-off 1.6d.
 - Mutant survivors: the low pilot's sine register without reset and history bank 3's clock-gate
   enable stuck at 1 make no difference at the pins; `rd_seen_q` without reset is masked by the
   reset guard. The prover left the first and the last undecided.
@@ -78,7 +75,10 @@ Open (each row that sign-off reads is in `signoff/pending`):
   compared sample by sample; no test injects a memory fault for the self-test; outputs are
   checked idle only from three cycles after a DP_RST write.
 - The layout tool's extraction puts 1.5 pF on each pad's bond-side pin, which the sign-off
-  extraction does not see; the flow leaves the port nets out of its timing (`flow/wire_parasitics.tcl`).
+  extraction does not see; the flow leaves the port nets out of its timing
+  (`flow/wire_parasitics.tcl`). The fill lives only in the GDS, so neither the flow's timing nor
+  sign-off's sees its coupling.
+- Core utilization ends at 54.64% against the 52% that sized the outline.
 
 ## Layout of the repository
 
