@@ -14,7 +14,10 @@ The last ECO round found one weak driver of SRAM inputs over 0.5 ns (the ``sg13g
 0.182 ns in the flow's view. Flow slack after the round: slow setup +0.033, slow hold +0.178 ns.
 The fill took 204 s and grew the GDS from 136 MB to 170 MB.
 
-.. list-table:: Fill, by a KLayout area count of the GDS (global, worst 800 um window)
+The density table below is a KLayout area count made when the fill was written, on the GDS of run
+009's layout with the same script; the final GDS was not counted again, and its density deck passed.
+
+.. list-table:: Fill density (global, worst 800 um window)
    :header-rows: 1
 
    * - Layer

@@ -79,6 +79,9 @@ Open (each row that sign-off reads is in `signoff/pending`):
   (`flow/wire_parasitics.tcl`). The fill lives only in the GDS, so neither the flow's timing nor
   sign-off's sees its coupling.
 - Core utilization ends at 54.64% against the 52% that sized the outline.
+- The cell count is 39,572 against about 32,000 with the canceller at its minimum of six taps;
+  the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
+  was cut or added to move it.
 
 ## Layout of the repository
 
@@ -110,7 +113,7 @@ compares them with the committed ones, runs the sign-off command's lock, design 
 synthesizes and places the chip, runs the reset and scan simulations, proves the placed netlist
 equal to the RTL, runs the sign-off command's early checks on the placed DEF, and holds the
 placed design to the floorplan and scan rules. It prints `N passed, N failed` at the end; on a
-clean clone it took 15 minutes, 12 of them in the bench, coverage and mutant checks.
+clean clone at commit 61743d5 it took 18 minutes, 14 of them in the bench, coverage and mutant checks.
 
 `make place`, `make cts`, `make route`, `make finish` and `make signoff` run the flow stage by
 stage; each stage saves a DEF in `build/flow/def/`. `build/` may be a link to a cache folder.
