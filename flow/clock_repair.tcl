@@ -118,7 +118,7 @@ delete_clock [get_clocks {mtx_clk spi_sck}]
 source [file dirname $::env(FLOW_SDC)]/shift.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] reset_release.tcl]
-::bound_reset_release
+::bound_functional_room
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement

@@ -2,13 +2,15 @@
 # One round for each mode and corner on extracted parasitics: slew, capacitance and setup at the
 # slow corner in the functional mode, and hold everywhere. Only changed nets are routed again.
 set corner $::env(ECO_CORNER)
+# Standard cells from the flow's platform, as in the flow's stages and sign-off: the kit's newer
+# copy gives input capacitance as a range, whose upper end made paths about 5% slower (run 011).
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
 lassign [dict get $views $corner] cells pads macros
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $platform/lib/$cells.lib
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 foreach macro {1024x64 256x32 256x16} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macros.lib
@@ -31,7 +33,7 @@ set_propagated_clock [all_clocks]
 
 set rules $platform/IHP_rcx_patterns.rules
 source flow/wire_parasitics.tcl
-::extract_for_timing $rules $::env(ECO_ODB).$corner.spef
+::extract_for_timing $rules $::env(ECO_ODB).$corner.spef $corner
 ::eco_slack "eco $corner $mode before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -83,15 +85,18 @@ foreach end [expr {$mode eq "sram" ? {} : [find_timing_paths -path_delay min -gr
 puts "eco $corner $mode delay cells before macro pins: $padded"
 
 # REPAIR
+# The metal fill goes in after the ECO and costs setup paths up to 53 ps at the slow corner
+# (run 011), so setup is repaired with that much margin and a little more.
+set setup_margin 0.08
 # Slews are repaired 15% under their limits: sign-off's extraction read 0.630 ns at two SRAM data
 # pins that this session saw at 0.610 against 0.595 (run 009).
 if {$mode eq "func" && $corner eq "slow"} {
   repair_design -slew_margin 15
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin $setup_margin
 }
 if {$mode eq "shift"} {
   source flow/reset_release.tcl
-  ::bound_reset_release
+  ::bound_functional_room
 }
 if {$mode ne "sram"} {
   repair_timing -hold -hold_margin 0.05
@@ -114,7 +119,7 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # AFTER
-::extract_for_timing $rules $::env(ECO_ODB).$corner.spef
+::extract_for_timing $rules $::env(ECO_ODB).$corner.spef $corner
 ::eco_slack "eco $corner $mode after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -3,11 +3,12 @@
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
 lassign [dict get $views $corner] cells pads macros
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $platform/lib/$cells.lib
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 foreach macro {1024x64 256x32 256x16} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macros.lib
@@ -21,7 +22,8 @@ switch -- $::env(REPORT_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extracted {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    source flow/wire_parasitics.tcl
+    ::extract_for_timing $platform/IHP_rcx_patterns.rules [file rootname $::env(REPORT_ODB)].$corner.spef $corner
   }
 }
 

@@ -45,8 +45,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "read from $::env(CLOCK_SPEF)"
 } elseif {$routed} {
   source flow/wire_parasitics.tcl
-  file mkdir build/checks
-  ::extract_for_timing $platform/rcx_patterns.rules build/checks/clock_latency.spef
+  set spef $::env(CLOCK_SPEF_OUT)
+  file mkdir [file dirname $spef]
+  ::extract_for_timing $platform/rcx_patterns.rules $spef slow
   set parasitics "extracted from the routed wires, port nets at their pin loads"
 } else {
   estimate_parasitics -placement
