@@ -6,10 +6,11 @@ include tools/flow.mk
 -include tools/checks.mk
 -include tools/layout_checks.mk
 -include tools/handoff.mk
+-include tools/fill_timing.mk
 
 SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
 
-.PHONY: vectors vectors-check bench picture check-signal-layers ci clean
+.PHONY: vectors vectors-check bench picture check-signal-layers drc-extra ci clean
 
 # VECTORS
 # The generated RTL package and the bit-exact cases are committed; these rebuild and compare them.
@@ -27,10 +28,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # SIGNAL LAYERS OF THE ROUTED DESIGN
-ROUTED_DEF ?= $(lastword $(sort $(wildcard $(FLOW_WORK)/results/ihp-sg13g2/jaufen_ifm/base/6_final.def)))
+SIGNAL_LAYERS_DEF ?= $(FINAL_DIR)/6_final.def
 check-signal-layers:
-	@test -n "$(ROUTED_DEF)" || { echo "FAIL signal-layers: no routed DEF"; exit 1; }
-	python3 scripts/check_signal_layers.py $(ROUTED_DEF)
+	@test -f "$(SIGNAL_LAYERS_DEF)" || { echo "FAIL signal-layers: no routed DEF $(SIGNAL_LAYERS_DEF)"; exit 1; }
+	python3 scripts/check_signal_layers.py $(SIGNAL_LAYERS_DEF)
 
 # LAYOUT PICTURE
 PICTURE_DEF ?= $(PLACED_DEF)
@@ -38,6 +39,56 @@ PICTURE_PNG ?= doc/images/layout_placed.png
 picture: $(PICTURE_DEF)
 	mkdir -p doc/images
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r flow/picture.py
+
+# POWER GRID CHECKS ON A SIGN-OFF RUN
+# The checks read the currents that a sign-off run's IR analysis wrote, and the layout that run
+# exported, so that each grid segment is judged at the width it had in that run. The run must have
+# read the final layout; an empty POWER_LAYOUT judges an older run on its own.
+POWER_RUN ?= build/signoff_full
+POWER_WORK := build/hh_work
+POWER_SCALE ?= 1.25
+POWER_LAYOUT ?= $(FINAL_DIR)/6_final.def
+POWER_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+POWER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+CURRENT_DENSITY = python3 scripts/current_density.py --tech-lef $(POWER_TECH_LEF) --lef $(POWER_LEFS) \
+  --scale $(POWER_SCALE)
+
+.PHONY: check-current-density check-current-density-bad
+
+# CURRENT DENSITY AT 1.25 TIMES THE WORKLOAD
+check-current-density:
+	$(CURRENT_DENSITY) --run $(POWER_RUN) $(if $(POWER_LAYOUT),--layout-def $(POWER_LAYOUT))
+
+# BAD INPUTS
+# Each case must fail: a run folder that does not exist, the limits at half their value, a VDD
+# file with one unreadable current, and one with a rail segment carrying 1 mA. The target passes
+# only when the script fails on every case.
+check-current-density-bad:
+	@mkdir -p $(POWER_WORK)
+	@awk -F, 'NR == 2 { $$7 = "n/a" } { print }' OFS=, $(POWER_RUN)/ir/VDD.current.csv > $(POWER_WORK)/VDD.unreadable.csv
+	@awk -F, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" && $$3 == $$6 { $$7 = "1.0e-03"; done = 1 } { print }' \
+	  OFS=, $(POWER_RUN)/ir/VDD.current.csv > $(POWER_WORK)/VDD.overloaded.csv
+	@status=0; \
+	for case in "--run $(POWER_WORK)/no_run" "--limit-scale 0.5" "--nets VDD --current-csv $(POWER_WORK)/VDD.unreadable.csv" \
+	  "--nets VDD --current-csv $(POWER_WORK)/VDD.overloaded.csv"; do \
+	  echo "bad input: $$case"; \
+	  if $(CURRENT_DENSITY) --run $(POWER_RUN) $$case > $(POWER_WORK)/bad.log 2>&1; then \
+	    echo "FAIL current-density-bad: passed with $$case"; status=1; \
+	  else grep -m 3 '^FAULT' $(POWER_WORK)/bad.log; tail -n 1 $(POWER_WORK)/bad.log; fi; \
+	done; \
+	if test $$status = 0; then echo "PASS current-density-bad: every bad input failed"; fi; exit $$status
+
+# DESIGN RULES WITH THE KIT'S EXTRA RULES
+# Left out of every other run at this size (signoff/jaufen_ifm.toml, DECKS); this runs the drc
+# check alone on the final GDS with them, from a copy of the configuration.
+EXTRA_RULES_DIR := build/signoff_extra_rules
+
+drc-extra: $(FINAL_GDS)
+	mkdir -p $(EXTRA_RULES_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_RULES_DIR)/jaufen_ifm.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_RULES_DIR)/jaufen_ifm.toml
+	signoff run $(EXTRA_RULES_DIR)/jaufen_ifm.toml --only drc -j 2 --out $(EXTRA_RULES_DIR)/run
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -83,7 +83,7 @@ foreach macro {1024x64 256x32 256x16} {
 read_db $::env(FILL_ODB)
 read_spef $work/${state}_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(FILL_SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 puts "fill_timing $mode $corner $state"

@@ -20,7 +20,7 @@ PADS_PER_SIDE = 21
 RING_GAP = 40.0  # pad inner edge to core, holds the TopMetal1 and TopMetal2 core ring
 
 # FLOORPLAN TARGETS
-UTILIZATION = 0.52
+OUTLINE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline.mk")
 HALO_PIN = 40.0
 HALO_BACK = 10.0  # pinless backs of banks 1 and 2, so that rows for spare cells fit between them
 HIST_CHANNEL = 160.0  # between pin edges
@@ -66,12 +66,26 @@ def snap_up(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 3)
 
 
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+def read_outline(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*=\s*(.*)", line)
+        if found:
+            settings[found.group(1)] = [float(v) for v in found.group(2).split()]
+    return settings["DIE_AREA"], settings["CORE_AREA"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--outline", default=OUTLINE, help="die and core fixed at RTL freeze")
     args = parser.parse_args()
 
     # AREA FROM THE SYNTHESIZED NETLIST
@@ -96,19 +110,22 @@ def main():
         if twin != master and twin in sizes:
             scan_area += count * (sizes[twin][0] * sizes[twin][1] - width * height)
 
-    core_side = math.sqrt((cell_area + scan_area + macro_area) / UTILIZATION)
-    # The core's corner sits on both the site and the row grid of the die.
-    origin_step = 30.24
-    margin = snap_up(SEAL_OFFSET + BONDPAD + PAD_LENGTH + RING_GAP, origin_step)
-    die = snap_up(core_side + 2 * margin, 1.0)
-    ring_min = PADS_PER_SIDE * PAD_WIDTH + 2 * PAD_LENGTH + 2 * (SEAL_OFFSET + BONDPAD)
-    if die < ring_min:
-        die = snap_up(ring_min, 1.0)
-    core_x0 = core_y0 = margin
-    core_x1 = core_x0 + snap(die - 2 * margin, SITE_WIDTH)
-    core_y1 = core_y0 + snap(die - 2 * margin, ROW_HEIGHT)
+    # OUTLINE FIXED AT RTL FREEZE
+    # The synthesized area sets only the utilization written to floorplan.mk, never the outline.
+    die_box, core_box = read_outline(args.outline)
+    die = die_box[2]
+    core_x0, core_y0, core_x1, core_y1 = core_box
     core_w = core_x1 - core_x0
     core_h = core_y1 - core_y0
+    ring_min = PADS_PER_SIDE * PAD_WIDTH + 2 * PAD_LENGTH + 2 * (SEAL_OFFSET + BONDPAD)
+    margin = SEAL_OFFSET + BONDPAD + PAD_LENGTH + RING_GAP
+    if die_box[:2] != [0.0, 0.0] or die_box[3] != die or die < ring_min:
+        sys.exit(f"floorplan: the die {die_box} is not a square of at least {ring_min:.0f} um at the origin")
+    if min(core_x0, core_y0, die - core_x1, die - core_y1) < margin:
+        sys.exit(f"floorplan: the core {core_box} leaves less than {margin:.0f} um for the pad ring")
+    if not (on_grid(core_x0, SITE_WIDTH) and on_grid(core_w, SITE_WIDTH)
+            and on_grid(core_y0, ROW_HEIGHT) and on_grid(core_h, ROW_HEIGHT)):
+        sys.exit(f"floorplan: the core {core_box} is off the {SITE_WIDTH} um site and {ROW_HEIGHT} um row grid")
 
     # HISTORY COLUMN
     # South to north: bank 0 pins up, channel, bank 1 pins down, backs, bank 2 pins up, channel,

@@ -8,10 +8,9 @@ import os
 import re
 import sys
 
+import core_utilization
 import power_sources
 
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.005
 HALO_PIN = 40.0
 HALO_BACK = 10.0
 HIST_CHANNEL = 160.0
@@ -74,7 +73,7 @@ def read_def(path):
     for entry in section(text, "NETS").split(";"):
         found = re.match(r"\s*-\s+(\S+)", entry)
         if found:
-            nets[found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            nets[found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+) ", section(text, "SPECIALNETS")))
     return die, rows, components, blockages, nets, special_layers
 
@@ -88,11 +87,12 @@ def read_settings(path):
     return settings
 
 
-BUFFERS = ("sg13g2_buf_", "sg13g2_inv_")
+# Hold repair after the tree puts delay cells on scan paths, so they count as buffers.
+BUFFERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 
 
 def loads_through_buffers(net, nets, pin_net, components):
-    """Cell pins that a net reaches through the resizer's buffers and inverter pairs."""
+    """Cell pins that a net reaches through the resizer's buffers, delay cells and inverter pairs."""
     found = []
     todo = [net]
     while todo:
@@ -137,6 +137,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.mk written by flow/floorplan.py")
+    parser.add_argument("--outline", default="flow/outline.mk", help="die and core fixed at RTL freeze")
     args = parser.parse_args()
 
     faults = []
@@ -144,10 +145,21 @@ def main():
     die, rows, components, blockages, nets, special_layers = read_def(args.def_path)
     settings = read_settings(args.config)
     planned = read_settings(args.floorplan)
+    outline = read_settings(args.outline)
 
-    # UTILIZATION
+    # OUTLINE
+    # The die and the core (the rows' extent) must be the figures fixed at RTL freeze, within half a
+    # database unit.
     core = [min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 3.78]
+    for name, found in (("DIE_AREA", die), ("CORE_AREA", core)):
+        fixed = [float(v) for v in outline[name].split()]
+        if any(abs(a - b) > 0.0005 for a, b in zip(found, fixed)):
+            shown = " ".join(f"{v:.3f}" for v in found)
+            faults.append(f"{'die' if name == 'DIE_AREA' else 'core'} is {shown}, not the fixed {outline[name]}")
+    print(f"outline: die {' '.join(f'{v:.3f}' for v in die)}, core {' '.join(f'{v:.3f}' for v in core)} um")
+
+    # UTILIZATION
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
     for comp in components.values():
@@ -159,12 +171,13 @@ def main():
             macros += width * height
         elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             cells += width * height
-    sized_for = float(planned["FLOORPLAN_UTILIZATION"])
-    print(f"utilization: outline sized for {100 * sized_for:.1f}% from synthesis; placed "
+    synthesized = 100 * float(planned["FLOORPLAN_UTILIZATION"])
+    print(f"utilization: {synthesized:.2f}% of synthesis with the scan swap; placed "
           f"{100 * (cells + macros) / core_area:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
           f"core {core_area:.0f} um2)")
-    if abs(sized_for - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"outline sized for {100 * sized_for:.1f}%, not {100 * UTILIZATION:.0f}%")
+    if abs(synthesized - core_utilization.TARGET) > core_utilization.TOLERANCE:
+        faults.append(f"synthesis fills {synthesized:.2f}% of the core, not {core_utilization.TARGET:g}% "
+                      f"within {core_utilization.TOLERANCE:g} points")
 
     # MACROS: ORIENTATION, KEEP-OUTS, HISTORY COLUMN
     boxes = {}

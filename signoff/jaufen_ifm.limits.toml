@@ -132,3 +132,8 @@ min = 1000
 [[goal]]
 figure = "bench_tx_samples_per_kcycle"
 min = 1000
+
+# Outline frozen at RTL freeze: 52% core utilization gave a 2,625 um square die.
+[[goal]]
+figure = "die_area_um2"
+max = 6890625
