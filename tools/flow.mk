@@ -12,6 +12,7 @@ FLOW_WORK := build/flow
 EQ_DIR := build/eq
 NETLIST := $(SYNTH_DIR)/jaufen_ifm.v
 FLOORPLAN_OUT := $(FLOW_WORK)/floorplan
+OUTLINE := flow/outline.mk
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/jaufen_ifm/base
 STAGE_DEFS := $(FLOW_WORK)/def
 PLACED_DEF := $(STAGE_DEFS)/7_detail_place.def
@@ -37,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FL
   WORK_HOME=$(FLOW_MK_ROOT)/$(FLOW_WORK) FLOORPLAN_OUT=$(FLOW_MK_ROOT)/$(FLOORPLAN_OUT) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_MK_ROOT)/$(NETLIST) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route eco finish signoff equiv early check-floorplan
+.PHONY: synth floorplan place cts route eco finish signoff signoff-summary equiv early check-floorplan
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -51,10 +52,11 @@ $(NETLIST): $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*
 # FLOORPLAN: outline, pad ring, macros, scan swap and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.py flow/pins.csv flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
+$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.py $(OUTLINE) flow/pins.csv flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
     flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pad_straps.tcl $(wildcard flow/hooks/*.tcl) $(wildcard constraints/*)
 	mkdir -p $(STAGE_DEFS)
-	python3 flow/floorplan.py --netlist $(NETLIST) --pins flow/pins.csv --lef $(FLOORPLAN_LEFS) --out $(FLOORPLAN_OUT)
+	python3 flow/floorplan.py --netlist $(NETLIST) --pins flow/pins.csv --lef $(FLOORPLAN_LEFS) --outline $(OUTLINE) \
+	  --out $(FLOORPLAN_OUT)
 	$(ORFS) clean_synth clean_floorplan clean_place
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
@@ -113,8 +115,10 @@ $(ROUTED_DEF): $(CLOCK_DEF) flow/fastroute.tcl flow/antenna_repair.tcl flow/deca
 # ECO ON THE ROUTED DATABASE: the last setup, hold and slew misses
 eco: $(ECO_DEF)
 
-# One session for each corner and mode, in this order, each on the last one's database.
-ECO_ROUNDS := slow-func slow-shift fast-func fast-shift slow-sram
+# One session for each corner and mode, in this order, each on the last one's database. Hold
+# rounds come first and setup at the slow corner after them, since a hold round times one corner
+# and can spend the other's setup slack (run 011).
+ECO_ROUNDS := slow-shift fast-shift fast-func slow-func slow-sram
 
 $(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl flow/reset_release.tcl flow/wire_parasitics.tcl
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb
@@ -132,8 +136,8 @@ $(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl flow/reset_release.tcl flow/wire_parasiti
 SEAL_RING := $(FINAL_DIR)/sealring.gds
 UNFILLED_GDS := $(FINAL_DIR)/jaufen_ifm_unfilled.gds
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-# floorplan.mk writes "export DIE_AREA = 0 0 X Y": the seventh word is the width.
-DIE_SIZE = $(word 7,$(shell grep DIE_AREA $(FLOORPLAN_OUT)/floorplan.mk))
+# The outline holds "export DIE_AREA = 0 0 X Y": the seventh word is the width.
+DIE_SIZE = $(word 7,$(shell grep DIE_AREA $(OUTLINE)))
 FILL_CELL_MASTERS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 
 finish: $(FINAL_GDS)
@@ -155,9 +159,40 @@ $(FINAL_GDS): $(UNFILLED_GDS) flow/fill_layers.py
 	grep -E "filler|wrote" $(FINAL_DIR)/fill_layers.log
 
 # SIGN-OFF OF THE WHOLE LAYOUT
-signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) --out build/signoff_full 2>&1 | tee $(FLOW_WORK)/signoff_full.log; \
-	  exit $${PIPESTATUS[0]}
+# The command, then every own check on the final DEF and netlists, each in a log of its own and
+# whatever the others gave. The summary fails on a check that failed without a row in
+# signoff/pending, or that left no result line. SIGNOFF_REUSE=1 builds nothing and skips the
+# command: the checks run on the layout as it stands, against the last run in SIGNOFF_DIR.
+SIGNOFF_DIR := build/signoff_full
+SIGNOFF_LOG := $(FLOW_WORK)/signoff_full.log
+SIGNOFF_PENDING := signoff/pending
+SIGNOFF_REUSE ?=
+SIGNOFF_ARGS ?=
+OWN_CHECKS_DIR ?= build/signoff_checks
+OWN_CHECK_TIMEOUT ?= 3600
+OWN_CHECKS := check-clock check-utilization check-decap check-spares check-signal-layers check-ir \
+  check-fill-timing check-current-density check-reset-x check-scan check-floorplan
+FINAL_DEF := $(FINAL_DIR)/6_final.def
+FINAL_NETLIST := $(FINAL_DIR)/6_final.v
+OWN_CHECK_INPUTS := LAYOUT_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FINAL_DEF) SIGNAL_LAYERS_DEF=$(FINAL_DEF) \
+  UTILIZATION_NETLIST=$(NETLIST) RESET_X_NETLISTS="$(NETLIST) $(FINAL_NETLIST)" SCAN_NETLIST=$(FINAL_NETLIST) \
+  IR_REPORT=$(SIGNOFF_DIR)/report.json FILL_TIMING_REPORT=$(SIGNOFF_DIR)/report.json POWER_RUN=$(SIGNOFF_DIR) \
+  CHECKS_DIR=$(OWN_CHECKS_DIR) LAYOUT_CHECKS_DIR=$(OWN_CHECKS_DIR) FILL_TIMING_DIR=$(OWN_CHECKS_DIR)/fill_timing
+
+signoff: $(if $(SIGNOFF_REUSE),,$(FINAL_GDS))
+	mkdir -p $(OWN_CHECKS_DIR) && rm -f $(OWN_CHECKS_DIR)/*.log $(OWN_CHECKS_DIR)/*.exit
+	$(if $(SIGNOFF_REUSE),,signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_LOG))
+	@for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  timeout -k 60 $(OWN_CHECK_TIMEOUT) $(MAKE) --no-print-directory $$check $(OWN_CHECK_INPUTS) \
+	    > $(OWN_CHECKS_DIR)/$$check.log 2>&1; \
+	  echo $$? > $(OWN_CHECKS_DIR)/$$check.exit; \
+	done
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-summary:
+	python3 scripts/signoff_summary.py --logs $(OWN_CHECKS_DIR) --checks $(OWN_CHECKS) --pending $(SIGNOFF_PENDING) \
+	  --signoff-log $(SIGNOFF_LOG) --report $(SIGNOFF_DIR)/report.json
 
 # EQUIVALENCE: RTL against the synthesized netlist, then that against the placed one, scan enable low
 # eqcheck refuses a path through a link and inputs in its working folder, so each proof runs in a
@@ -193,6 +228,12 @@ equiv: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/jaufen_ifm.toml --early $(PLACED_DEF) --out $(FLOW_WORK)/signoff_early
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --pins flow/pins.csv \
-	  --floorplan $(FLOORPLAN_OUT)/floorplan.mk
+# FLOORPLAN RULES
+# The check never starts the flow: CI places first, and sign-off passes the final DEF.
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pins.csv \
+  --floorplan $(FLOORPLAN_OUT)/floorplan.mk --outline $(OUTLINE)
+
+check-floorplan:
+	@test -f "$(FLOORPLAN_DEF)" || { echo "FAIL check_floorplan: no DEF $(FLOORPLAN_DEF)"; exit 1; }
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF)
