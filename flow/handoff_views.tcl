@@ -55,10 +55,15 @@ if {$step eq "design"} {
   set_propagated_clock [all_clocks]
 
   # PARASITICS
-  # The timer sees extracted wires only once they are read back from the SPEF.
+  # The timer sees extracted wires only once they are read back from the SPEF. The rules hold
+  # one corner, so capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, as
+  # in the sign-off extraction.
+  set spef $out/jaufen_ifm_$corner.spef
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $out/jaufen_ifm_$corner.spef
-  read_spef $out/jaufen_ifm_$corner.spef
+  write_spef $spef
+  source flow/wire_parasitics.tcl
+  ::scale_capacitance $spef [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} $corner]
+  read_spef $spef
 
   # TIMING MODEL
   write_timing_model -library_name jaufen_ifm_$corner $out/jaufen_ifm_$corner.lib

@@ -13,17 +13,19 @@ proc ::extract_for_timing {rules spef {corner typical}} {
     if {![dict exists $ports [get_full_name $net]]} { lappend inner $net }
   }
   write_spef -nets $inner $spef
-  set scale [dict get {slow 1.12 fast 0.88 typical 1} $corner]
-  if {$scale != 1} {
-    set stream [open $spef]
-    set text [read $stream]
-    close $stream
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-      utl::error FLW 47 "no capacitance unit line in $spef"
-    }
-    set stream [open $spef w]
-    puts -nonewline $stream $text
-    close $stream
-  }
+  ::scale_capacitance $spef [dict get {slow 1.12 fast 0.88 typical 1} $corner]
   read_spef $spef
+}
+
+proc ::scale_capacitance {spef scale} {
+  if {$scale == 1} return
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 47 "no capacitance unit line in $spef"
+  }
+  set stream [open $spef w]
+  puts -nonewline $stream $text
+  close $stream
 }
