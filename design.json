@@ -74,7 +74,8 @@
       "+test=telemetry",
       "+test=resets",
       "+test=spi",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_faults"
     ],
     "timescale": "1ns/1ps"
   },

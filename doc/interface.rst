@@ -565,18 +565,20 @@ Resets
      - SPI bit counter, shift register and frame decode
      - ``spi_miso`` is 0
 
-``rst_n`` asserts asynchronously and is released through a two-flop synchronizer in each
-clock domain. DP_RST and MTX_RST are released through their own synchronizers, so the
-datapath's cycle 0 is the third ``clk_sample`` edge after the edge that clears DP_RST. A frame on
-SPI that overlaps ``rst_n`` is dropped. The SPI side keeps an idle flag, which is set while
-``spi_cs_n`` is high, is cleared by the first rising ``spi_sck`` edge of a frame and ignores
-``rst_n``. ``rst_n`` sets a guard flag in the register side that only the idle flag, seen through
-a synchronizer, clears, and requests are discarded while the guard is set. The register side
-leaves ``rst_n`` through its synchronizer at the second ``clk_sample`` edge after ``rst_n`` rises
-and samples the idle flag from the third edge on. A frame is therefore dropped when any of its
-rising ``spi_sck`` edges comes before the third edge after ``rst_n`` rises, and taken whole when
-its first rising edge comes after that edge. No port accepts a transfer while the logic behind it
-is in reset.
+``rst_n`` asserts asynchronously and is released through a two-flop synchronizer in each clock
+domain. DP_RST and MTX_RST are released through their own synchronizers, so the datapath's cycle
+0 is the third ``clk_sample`` edge after the edge that clears DP_RST. A write that sets DP_RST
+acts at once: it clears the datapath asynchronously in the cycle in which the write takes
+effect, and the ports hold the idle levels of the table above from that cycle up to the cycle
+before the next cycle 0. A frame on SPI that overlaps ``rst_n`` is dropped. The SPI side keeps
+an idle flag, which is set while ``spi_cs_n`` is high, is cleared by the first rising
+``spi_sck`` edge of a frame and ignores ``rst_n``. ``rst_n`` sets a guard flag in the register
+side that only the idle flag, seen through a synchronizer, clears, and requests are discarded
+while the guard is set. The register side leaves ``rst_n`` through its synchronizer at the
+second ``clk_sample`` edge after ``rst_n`` rises and samples the idle flag from the third edge
+on. A frame is therefore dropped when any of its rising ``spi_sck`` edges comes before the third
+edge after ``rst_n`` rises, and taken whole when its first rising edge comes after that edge. No
+port accepts a transfer while the logic behind it is in reset.
 
 In test mode every asynchronous reset pin follows ``rst_n`` alone, the synchronizers are
 bypassed, and the resets driven by CTRL bits and by ``spi_cs_n`` are inactive. The macros'
@@ -592,3 +594,8 @@ macros sit out the addresses above 255), first with the all-zero background and 
 after the last, with both enables low in those cycles. BIST_BUSY is 1 from the cycle after the
 start until ``A_BIST_EN`` has been low for one cycle, about 20,500 cycles. BIST_DONE, BIST_FAIL
 and BIST_RESULT are then set. The test leaves the macros' contents undefined.
+
+A macro's BIST_RESULT bit is 1 when any read of the test returned data that differs from the
+expected data in any bit. A read-data pin or an address line stuck at either level sets it.
+Each run replaces the whole of BIST_RESULT when it ends, and BIST_FAIL is set when any bit of
+the new value is 1.

@@ -801,8 +801,10 @@ class JaufenModel:
 
     def apply_runtime_writes(self, n):
         for address, data in self.runtime_writes.pop(n, ()):
-            if address == CTRL and data & (DP_RST | MTX_RST):
-                raise NotImplementedError("runtime resets are not part of the bit-exact cases")
+            if self.regs.control(DP_RST):
+                raise NotImplementedError("the model does not run the datapath out of a runtime DP_RST")
+            if address == CTRL and data & MTX_RST:
+                raise NotImplementedError("runtime transmit resets are not part of the bit-exact cases")
             if SHADOW_TABLE <= address < SHADOW_TABLE + 0x200:
                 self.tilt.write_shadow((address >> 1) & 0xFF, address & 1, data)
             else:
@@ -812,6 +814,16 @@ class JaufenModel:
         n = self.n
         regs = self.regs
         self.apply_runtime_writes(n)
+
+        # DATAPATH RESET
+        # DP_RST clears the datapath asynchronously in the cycle in which its write takes effect, so
+        # mrx_data and dac_data are 0 from that cycle on. The model stops there.
+        if regs.control(DP_RST):
+            self.adc.append(0)
+            self.dac.append(0)
+            self.mrx.append(0)
+            self.n += 1
+            return
 
         # CAPTURE
         self.adc.append(signed(adc_word, 12))

@@ -66,6 +66,10 @@ module jaufen_ifm_tb;
   localparam logic [23:0] PROBE_LO_FREQ = 24'h3D70A4;   // 24 MHz, on the receive filter's slope
   localparam logic [23:0] PROBE_HI_FREQ = 24'h600000;   // 37.5 MHz, where bit 4 of the cosine stuck at 1 moves the level
   localparam logic [7:0] PROBE_CHARACTER = 8'hA5;
+  // A small second impulse puts both pilot magnitudes of the second window below 16, where every step
+  // of the magnitude is a step of the level, and no quadrature sum is 0.
+  localparam int PROBE_FINE_CYCLE = 531;
+  localparam logic [11:0] PROBE_FINE_LEVEL = 12'd12;
   localparam logic [15:0] IRQ_FAULTS = 16'h10B0;   // FIFO underflow and overflow, UART framing, TLM_TX_OVERFLOW
 
   // CHIP PINS
@@ -115,6 +119,7 @@ module jaufen_ifm_tb;
 
   // RUN STATE
   string test_name = "";
+  string bad_expectation = "";   // plusarg that spoils one expected value, to show a check failing
   real period_ns = 10.0;
   longint period_ps = 10000;
   longint t0_ps = 0;
@@ -133,6 +138,7 @@ module jaufen_ifm_tb;
   int probe_checks_pending = 0;
   int chip_reset_count = 0;
   bit adc_tone_on = 1'b0;
+  logic [11:0] dac_before_reset = 12'd0;   // DAC word in the cycle before a DP_RST write takes effect
 
   // TILT TABLE COPY
   bit table_active = 1'b0;
@@ -482,16 +488,20 @@ module jaufen_ifm_tb;
     epoch = dp_epoch;
     spi_align();
     effect = write_effect_ps(now_ps());
+    // DP_RST clears the datapath asynchronously in the cycle in which the write takes effect, so the
+    // outputs are idle from that cycle on.
     fork
       automatic longint when = effect;
       automatic int own_epoch = epoch;
       begin
+        wait_until(when - 1000);
+        dac_before_reset = dac_data;
+        wait_until(bad_expectation == "idle_cycle" ? when - period_ps + 1000 : when + 1000);
+        if (dp_epoch == own_epoch)
+          dp_quiet = 1'b1;
         wait_until(when + period_ps / 2);
         adc_data = 12'h400;
         adc_ovr = 1'b1;
-        wait_until(when + 3 * period_ps);
-        if (dp_epoch == own_epoch)
-          dp_quiet = 1'b1;
       end
     join_none
     ctrl_value = ctrl_value | CTRL_DP_RST;
@@ -507,14 +517,25 @@ module jaufen_ifm_tb;
     logic [7:0] status;
     logic [15:0] unused;
     bit found;
-    dp_quiet = 1'b0;
+    int epoch;
     dp_epoch++;
+    epoch = dp_epoch;
     spi_align();
     cs_fall = now_ps();
     effect = write_effect_ps(cs_fall);
     predicted = effect + 3 * period_ps;
     stream_release_ps = effect;
     ctrl_value = value & ~(CTRL_TABLE_SWAP | CTRL_BIST_START);
+    // The outputs stay idle up to cycle 0.
+    fork
+      automatic longint when = predicted;
+      automatic int own_epoch = epoch;
+      begin
+        wait_until(when + 1000);
+        if (dp_epoch == own_epoch)
+          dp_quiet = 1'b0;
+      end
+    join_none
     if (probe) begin
       probe_checks_pending++;
       fork
@@ -526,6 +547,10 @@ module jaufen_ifm_tb;
           wait_until(when + period_ps / 2);
           adc_data = 12'd0;
           adc_ovr = 1'b0;
+          wait_until(when + PROBE_FINE_CYCLE * period_ps - period_ps / 2);
+          adc_data = PROBE_FINE_LEVEL;
+          wait_until(when + PROBE_FINE_CYCLE * period_ps + period_ps / 2);
+          adc_data = 12'd0;
         end
         uart_send(PROBE_CHARACTER, 1'b0, when + 1000);
       join_none
@@ -570,15 +595,19 @@ module jaufen_ifm_tb;
   endfunction
 
   // The canceller is at zero after the datapath reset, so c(n) is a(n - 4) and the receive filter's taps
-  // appear in rx from cycle 11.
-  function automatic int probe_rx(input int cycle);
+  // appear in rx 11 cycles after an ADC impulse.
+  function automatic int impulse_rx(input int cycle, input int level);
     int tap;
     int coefficient;
     tap = cycle - 11;
     if (tap < 0 || tap > 30)
       return 0;
     coefficient = tap <= 15 ? int'(DIPLEXER_RX[tap]) : int'(DIPLEXER_RX[30-tap]);
-    return saturate12((coefficient * int'(PROBE_LEVEL) + 2048) >>> 12);
+    return saturate12((coefficient * level + 2048) >>> 12);
+  endfunction
+
+  function automatic int probe_rx(input int cycle);
+    return impulse_rx(cycle, int'(PROBE_LEVEL)) + impulse_rx(cycle - PROBE_FINE_CYCLE, int'(PROBE_FINE_LEVEL));
   endfunction
 
   // mrx_data in cycle n is agc(n - 1), the manual gain applied to eq(n - 3).
@@ -595,8 +624,8 @@ module jaufen_ifm_tb;
     return saturate12((equalized * probe_gain + 128) >>> 8);
   endfunction
 
-  // Level of the first pilot window, whose rx is the probe response alone.
-  function automatic logic [15:0] probe_pilot_level(input logic [23:0] frequency);
+  // Level of a pilot window after a probe release, whose rx holds the two impulse responses alone.
+  function automatic logic [15:0] probe_pilot_level(input logic [23:0] frequency, input int window);
     longint i_sum;
     longint q_sum;
     longint larger;
@@ -607,7 +636,7 @@ module jaufen_ifm_tb;
     int fraction;
     i_sum = 0;
     q_sum = 0;
-    for (int n = 0; n < PROBE_WINDOW; n++) begin
+    for (int n = window * PROBE_WINDOW; n < (window + 1) * PROBE_WINDOW; n++) begin
       index = int'(((longint'(n) * longint'(frequency)) % (64'd1 << 24)) >> 18);
       i_sum += longint'(probe_rx(n)) * longint'(COS_LUT[index]);
       q_sum += longint'(probe_rx(n)) * longint'(COS_LUT[(index + 48) % 64]);
@@ -822,16 +851,20 @@ module jaufen_ifm_tb;
     load_probe_tables();
   endtask
 
-  // The levels of the first pilot window hold from cycle PROBE_WINDOW + 5 for one window, and a read frame
+  // The levels of pilot window v hold from cycle (v + 1) * PROBE_WINDOW + 5 for one window, and a read frame
   // reaches the register about 120 cycles after it starts.
   task automatic check_after_probe();
     if (cycle_now() > PROBE_WINDOW - 120)
       fail("pilot levels of the probe window can no longer be read in time");
     wait_until(cycle_ps(PROBE_WINDOW - 100));
-    check_read(ADDR_PILOT_LO_LEVEL, probe_pilot_level(PROBE_LO_FREQ), 16'hFFFF, "PILOT_LO_LEVEL of the probe window");
-    check_read(ADDR_PILOT_HI_LEVEL, probe_pilot_level(PROBE_HI_FREQ), 16'hFFFF, "PILOT_HI_LEVEL of the probe window");
+    check_read(ADDR_PILOT_LO_LEVEL, probe_pilot_level(PROBE_LO_FREQ, 0), 16'hFFFF, "PILOT_LO_LEVEL of the probe window");
+    check_read(ADDR_PILOT_HI_LEVEL, probe_pilot_level(PROBE_HI_FREQ, 0), 16'hFFFF, "PILOT_HI_LEVEL of the probe window");
     wait_probe_done();
     wait_until(cycle_ps(2 * PROBE_WINDOW));
+    check_read(ADDR_PILOT_LO_LEVEL, probe_pilot_level(PROBE_LO_FREQ, 1) + 16'(bad_expectation == "pilot_level"), 16'hFFFF,
+               "PILOT_LO_LEVEL of the small probe");
+    check_read(ADDR_PILOT_HI_LEVEL, probe_pilot_level(PROBE_HI_FREQ, 1), 16'hFFFF, "PILOT_HI_LEVEL of the small probe");
+    wait_until(cycle_ps(3 * PROBE_WINDOW));
     check_read(ADDR_LOSS, 16'd255, 16'hFFFF, "LOSS once the pilot windows hold no signal");
     check_read(ADDR_ADC_OVR_COUNT, 16'd1, 16'hFFFF, "ADC_OVR_COUNT counts only the cycle-0 word");
     check_read(ADDR_TLM_TX_LEVEL, 16'd1, 16'hFFFF, "TLM_TX_LEVEL after the cycle-0 character");
@@ -1130,10 +1163,54 @@ module jaufen_ifm_tb;
     return 8'(8'h3B + index * 8'h4D);
   endfunction
 
+  // Carrier of the outbound frame whose first bit starts in cycle first, with the reset TLM_TX_FREQ and
+  // TLM_TX_AMP, as the plan's outbound telemetry section gives it.
+  function automatic int loop_carrier(input longint cycle, input longint first);
+    longint elapsed;
+    int bit_index;
+    bit value;
+    int index;
+    elapsed = cycle - first;
+    if (elapsed < 0 || elapsed >= longint'(LOOP_FRAME_CYCLES))
+      return 0;
+    bit_index = int'(elapsed / LOOP_BIT_DIV);
+    if (bit_index < 8)
+      value = !bit_index[0];
+    else if (bit_index < 16)
+      value = 8'h7E >> (bit_index - 8);
+    else
+      value = loop_byte((bit_index - 16) / 8) >> ((bit_index - 16) % 8);
+    if (!value)
+      return 0;
+    index = int'(((elapsed * 64'h0A3D71) % (64'd1 << 24)) >> 18);
+    return (int'(COS_LUT[index]) * 128) >>> 8;
+  endfunction
+
+  // With MTX_RST held the DAC word of cycle n is the carrier of cycle n - 1, compared in every cycle while
+  // the loop runs.
+  task automatic check_loop_carrier(input longint first);
+    logic [11:0] expected;
+    int wrong;
+    wrong = 0;
+    for (longint n = cycle_now() + 1; loop_on; n++) begin
+      wait_until(cycle_ps(n + 1) - 1000);
+      expected = 12'(loop_carrier(n - 1, first));
+      if (dac_data !== expected) begin
+        wrong++;
+        if (wrong <= 5)
+          fail($sformatf("looped carrier: dac_data in cycle %0d is 0x%03h, expected 0x%03h", n, dac_data, expected));
+      end
+    end
+    if (wrong > 0)
+      $display("MISMATCH totals: looped carrier %0d cycles", wrong);
+  endtask
+
   task automatic run_telemetry_loop();
     logic [15:0] got;
+    longint first_cycle;
     longint first_start_ps;
     longint last_start_ps;
+    longint frame_first;
     longint carrier_ps;
     longint frame_end_ps;
     longint limit_ps;
@@ -1149,14 +1226,23 @@ module jaufen_ifm_tb;
     spi_write(LOOP_SPARE_ENTRY, 16'(loop_byte(LOOP_BYTES)));
     release_datapath(CTRL_MTX_RST | CTRL_TLM_TX_EN | CTRL_TLM_RX_EN, 1'b0);
     uart_received.delete();
+
+    // OUTBOUND CHARACTERS
+    // Start bits begin 1 ns after an edge, so the 32nd byte's start bit is first seen in cycle c + 2
+    // and its stop bit sampled in cycle c + 382. The frame then starts in cycle c + 383, and its
+    // first bit in cycle c + 387.
+    first_cycle = cycle_now() + 20;
+    first_start_ps = cycle_ps(first_cycle) + 1000;
+    last_start_ps = first_start_ps + longint'(LOOP_PAYLOAD - 1) * LOOP_CHARACTER_CYCLES * period_ps;
+    frame_first = first_cycle + longint'(LOOP_PAYLOAD - 1) * LOOP_CHARACTER_CYCLES + 2 + LOOP_UART_DIV / 2
+                  + 9 * LOOP_UART_DIV + 5;
+    if (bad_expectation == "loop_carrier")
+      frame_first++;
     loop_on = 1'b1;
     fork
       run_coax_loop();
+      check_loop_carrier(frame_first);
     join_none
-
-    // OUTBOUND CHARACTERS
-    first_start_ps = now_ps() + 20 * period_ps;
-    last_start_ps = first_start_ps + longint'(LOOP_PAYLOAD - 1) * LOOP_CHARACTER_CYCLES * period_ps;
     fork
       automatic longint start = first_start_ps;
       for (int i = 0; i < LOOP_BYTES; i++)
@@ -1669,6 +1755,8 @@ module jaufen_ifm_tb;
 
     // DATAPATH RESET IN MID-TRAFFIC
     hold_datapath_reset();
+    if (dac_before_reset === 12'd0)
+      fail("dac_data was 0 in the cycle before DP_RST took effect, so the first idle cycle is not shown");
     fork
       automatic longint start = last_write_effect_ps + 10 * period_ps;
       uart_send(8'h66, 1'b0, start);
@@ -1919,6 +2007,70 @@ module jaufen_ifm_tb;
     end
   endtask
 
+  // SELF-TEST WITH PLANTED FAULTS
+  // Faults are planted in the macro models through their control package. Two passes with complementary
+  // fault sets show every macro failing once and passing once.
+  localparam int FAULT_DATA_BIT = 5;
+  localparam int FAULT_ADDRESS_LINE = 2;
+
+  typedef enum int {NO_FAULT, DATA_AT_0, DATA_AT_1, ADDRESS_AT_0, ADDRESS_AT_1} macro_fault_t;
+
+  task automatic plant_faults(input macro_fault_t faults [8]);
+    foreach (faults[m]) begin
+      sram_fault_pkg::data_stuck_0[m] = '0;
+      sram_fault_pkg::data_stuck_1[m] = '0;
+      sram_fault_pkg::address_stuck_0[m] = '0;
+      sram_fault_pkg::address_stuck_1[m] = '0;
+      case (faults[m])
+        DATA_AT_0: sram_fault_pkg::data_stuck_0[m][FAULT_DATA_BIT] = 1'b1;
+        DATA_AT_1: sram_fault_pkg::data_stuck_1[m][FAULT_DATA_BIT] = 1'b1;
+        ADDRESS_AT_0: sram_fault_pkg::address_stuck_0[m][FAULT_ADDRESS_LINE] = 1'b1;
+        ADDRESS_AT_1: sram_fault_pkg::address_stuck_1[m][FAULT_ADDRESS_LINE] = 1'b1;
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic run_bist_faults();
+    localparam int MARCH_CYCLES = 2 * 10 * 1024;
+    macro_fault_t fault_sets [2][8];
+    macro_fault_t none [8];
+    logic [7:0] expected;
+    longint started_ps;
+    int omitted;
+    deadline_ps = 64'd1_000_000_000;
+    omitted = bad_expectation == "planted_fault" ? 0 : -1;
+    chip_reset();
+    spi_write(ADDR_IRQ_ENABLE, 16'h0000);
+    if (sram_fault_pkg::unknown_models != 0)
+      fail($sformatf("%0d macro models sit at an unknown place", sram_fault_pkg::unknown_models));
+    foreach (sram_fault_pkg::models[m])
+      if (sram_fault_pkg::models[m] != 1)
+        fail($sformatf("macro %0d has %0d models, expected 1", m, sram_fault_pkg::models[m]));
+
+    fault_sets = '{'{DATA_AT_0, DATA_AT_1, NO_FAULT, NO_FAULT, ADDRESS_AT_1, NO_FAULT, DATA_AT_1, NO_FAULT},
+                   '{NO_FAULT, NO_FAULT, DATA_AT_1, ADDRESS_AT_0, NO_FAULT, DATA_AT_0, NO_FAULT, ADDRESS_AT_1}};
+    foreach (fault_sets[pass]) begin
+      expected = '0;
+      foreach (fault_sets[pass][m])
+        expected[m] = fault_sets[pass][m] != NO_FAULT && m != omitted;
+      plant_faults(fault_sets[pass]);
+      spi_write(ADDR_STATUS, 16'hFFFF);
+      spi_write(ADDR_CTRL, ctrl_value | CTRL_BIST_START);
+      started_ps = last_write_effect_ps;
+      check_status_bit(STATUS_BIST_BUSY, 1'b1, "BIST_BUSY during a self-test with planted faults");
+      wait_until(started_ps + (MARCH_CYCLES + 200) * period_ps);
+      check_read(ADDR_STATUS, {14'd0, expected != 8'd0, 1'b1}, 16'h000F,
+                 $sformatf("STATUS after self-test pass %0d with planted faults", pass));
+      check_read(ADDR_BIST_RESULT, 16'(expected), 16'hFFFF,
+                 $sformatf("BIST_RESULT after self-test pass %0d with planted faults", pass));
+      $display("self-test pass %0d: BIST_RESULT expected 0x%02h", pass, expected);
+    end
+
+    none = '{default: NO_FAULT};
+    plant_faults(none);
+  endtask
+
   // MAIN
   initial begin
     foreach (table_copy_valid[macro, w])
@@ -1930,6 +2082,8 @@ module jaufen_ifm_tb;
     period_ps = longint'(period_ns * 1000.0);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    if (!$value$plusargs("bad_expectation=%s", bad_expectation))
+      bad_expectation = "";
     // Chip select rises once after time zero, as the host's pull-up does at power-up: a two-state
     // simulator sets the SPI idle flag only on that edge, where the silicon follows the level.
     wait_until(1000);
@@ -1953,6 +2107,7 @@ module jaufen_ifm_tb;
       "resets": run_resets();
       "spi": run_spi();
       "bist": run_bist();
+      "bist_faults": run_bist_faults();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
