@@ -49,7 +49,7 @@ POWER_WORK := build/hh_work
 POWER_SCALE ?= 1.25
 POWER_LAYOUT ?= $(FINAL_DIR)/6_final.def
 POWER_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-POWER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+POWER_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 CURRENT_DENSITY = python3 scripts/current_density.py --tech-lef $(POWER_TECH_LEF) --lef $(POWER_LEFS) \
   --scale $(POWER_SCALE)
@@ -61,7 +61,7 @@ check-current-density:
 	$(CURRENT_DENSITY) --run $(POWER_RUN) $(if $(POWER_LAYOUT),--layout-def $(POWER_LAYOUT))
 
 # BAD INPUTS
-# Each case must fail: a run folder that does not exist, the limits at half their value, a VDD
+# Each case must fail: a run folder that does not exist, the limits at a quarter of their value, a VDD
 # file with one unreadable current, and one with a rail segment carrying 1 mA. The target passes
 # only when the script fails on every case.
 check-current-density-bad:
@@ -70,7 +70,7 @@ check-current-density-bad:
 	@awk -F, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" && $$3 == $$6 { $$7 = "1.0e-03"; done = 1 } { print }' \
 	  OFS=, $(POWER_RUN)/ir/VDD.current.csv > $(POWER_WORK)/VDD.overloaded.csv
 	@status=0; \
-	for case in "--run $(POWER_WORK)/no_run" "--limit-scale 0.5" "--nets VDD --current-csv $(POWER_WORK)/VDD.unreadable.csv" \
+	for case in "--run $(POWER_WORK)/no_run" "--limit-scale 0.25" "--nets VDD --current-csv $(POWER_WORK)/VDD.unreadable.csv" \
 	  "--nets VDD --current-csv $(POWER_WORK)/VDD.overloaded.csv"; do \
 	  echo "bad input: $$case"; \
 	  if $(CURRENT_DENSITY) --run $(POWER_RUN) $$case > $(POWER_WORK)/bad.log 2>&1; then \

@@ -2,16 +2,16 @@ name,figure,value
 jaufen_ifm,bench_cycles,308071
 jaufen_ifm,bench_rx_samples_per_kcycle,1000
 jaufen_ifm,bench_tx_samples_per_kcycle,1000
-jaufen_ifm,cell_area_um2,757966
+jaufen_ifm,cell_area_um2,753787
 jaufen_ifm,core_area_um2,3.60324e+06
 jaufen_ifm,die_area_um2,6.89062e+06
-jaufen_ifm,excepted_endpoints,2208
+jaufen_ifm,excepted_endpoints,2212
 jaufen_ifm,exceptions,21
-jaufen_ifm,hold_slack_ns,0.049361
+jaufen_ifm,hold_slack_ns,0.052123
 jaufen_ifm,max_delays_ns,10
 jaufen_ifm,period_ns,10
-jaufen_ifm,power_mw,54.4348
-jaufen_ifm,setup_slack_ns,0.023472
+jaufen_ifm,power_mw,54.4299
+jaufen_ifm,setup_slack_ns,0.201126
 jaufen_ifm,synth_cells,39572
-jaufen_ifm,timed_endpoints,54673
-jaufen_ifm,wire_length_um,2.68969e+06
+jaufen_ifm,timed_endpoints,54675
+jaufen_ifm,wire_length_um,2.68292e+06

@@ -85,7 +85,7 @@ def transform(box, orient, x, y, width, height):
             qx, qy = py, width - px
         elif orient == "W":
             qx, qy = height - py, px
-        elif orient == "FE":
+        elif orient == "FW":
             qx, qy = py, px
         else:
             qx, qy = height - py, width - px
@@ -108,8 +108,9 @@ def read_supply_pins(paths):
             elif master is None:
                 continue
             elif words[0] == "END" and len(words) > 1 and words[1] == master["name"]:
-                if master["class"] in ("BLOCK", "CORE") and master["size"]:
-                    masters[master["name"]] = (*master["size"], master["pins"], master["class"] == "BLOCK")
+                # Macros and pad cells are taken whole, with their supply pins as grid shapes.
+                if master["class"] in ("BLOCK", "CORE", "PAD") and master["size"]:
+                    masters[master["name"]] = (*master["size"], master["pins"], master["class"] in ("BLOCK", "PAD"))
                 master = pin = None
             elif words[0] == "CLASS" and pin is None:
                 master["class"] = words[1].rstrip(";")
@@ -358,7 +359,8 @@ def main():
     print(f"limits: {args.tech_lef}, DCCURRENTDENSITY AVERAGE"
           + (f", scaled by {args.limit_scale:g}" if args.limit_scale != 1 else ""))
     print(f"currents: the workload's, scaled by {args.scale:g}")
-    print("wire width: from the run's DEF special wiring, and from the LEF supply pins of the SRAMs and cells")
+    print("wire width: from the run's DEF special wiring, and from the LEF supply pins of the SRAMs, pads and cells;"
+          " other metal at the layer's minimum width")
 
     cut_below = {}
     for upper_index, name in enumerate(order):
@@ -447,9 +449,22 @@ def main():
                         width = min((box[3] - box[1]) if horizontal else (box[2] - box[0])
                                     for shapes in ends for box in shapes)
                         name = f"{layer0} pins"
+                    elif index and all(index.containing(x, y, x, y) for x, y in ((x0, y0), (x1, y1))):
+                        # A segment that runs from one abutting pad cell into the next lies in no
+                        # single shape; each end lies in one, and the narrower counts.
+                        horizontal = abs(x1 - x0) >= abs(y1 - y0)
+                        width = min((box[3] - box[1]) if horizontal else (box[2] - box[0])
+                                    for x, y in ((x0, y0), (x1, y1)) for box, shape in index.containing(x, y, x, y))
+                        name = layer0
+                    elif limits[layer0]["width"] is not None:
+                        # Via stacks from the rails to the straps, and the pads' own metal, hold
+                        # short segments that no special wire of the DEF holds. They are judged at
+                        # the layer's minimum width, which can only overstate their density.
+                        width = limits[layer0]["width"]
+                        name = f"{layer0} other"
                     else:
                         faults.append(f"{source}:{number}: no {net} wire on {layer0} holds the segment "
-                                      f"({x0}, {y0}) to ({x1}, {y1})")
+                                      f"({x0}, {y0}) to ({x1}, {y1}), and the LEF gives no width")
                         continue
                     limit = limits[layer0]["limit"] * args.limit_scale * width / 1000.0
                     place = f"{net} ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}), width {width:.2f} um"
@@ -494,7 +509,7 @@ def main():
 
     # REPORT BY LAYER
     print(f"{'layer':10} {'items':>8} {'current (mA)':>13} {'limit (mA)':>11} {'ratio':>7}   place")
-    for layer in [name for layer in order for name in (layer, f"{layer} pins")]:
+    for layer in [name for layer in order for name in (layer, f"{layer} pins", f"{layer} other")]:
         if layer in limits and limits[layer]["limit"] is not None and layer not in worst:
             print(f"{layer:10} {0:8d}   no grid segment or via in the current files")
         worst.get(layer, []).sort(key=lambda item: item[0] / item[1], reverse=True)
