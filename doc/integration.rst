@@ -9,7 +9,7 @@ reaches registers, tilt tables, telemetry buffers and the history ring over SPI.
 
 These notes are for the board team and the chip team. Bit-level behaviour at the pins and
 registers is specified in the interface note, and the arithmetic, floorplan and budgets in the
-plan. Figures of the layout are those of run 010.
+plan. Figures of the layout are those of run 012.
 
 Pad ring
 --------
@@ -160,7 +160,7 @@ Every pad has a 70 x 70 um bond pad on its outer edge, and the chip's ports are 
 on TopMetal2. Their positions are in the LEF abstract that ``make handoff`` writes,
 ``build/handoff/jaufen_ifm.lef``, with one pin rectangle for each signal pad and one for each pad
 of a supply net. Bonding diagrams should be drawn from that file. Read from the abstract of run
-010, the bond pads sit on a 93 um pitch, and their centres lie 105 um in from the die edge.
+012, the bond pads sit on a 93 um pitch, and their centres lie 105 um in from the die edge.
 
 Supplies
 ~~~~~~~~
@@ -172,7 +172,7 @@ one VSS on the north and south. They feed the pad ring's core rails, which are s
 core ring at every pad slot. The IR-drop analysis places its feed points on the straps beside
 each of the twelve pads, so its figures hold only with all of them bonded.
 
-.. list-table:: Core supply, run 010 (sign-off ``ir`` and ``power``)
+.. list-table:: Core supply, run 012 (sign-off ``ir`` and ``power``)
    :header-rows: 1
 
    * - Figure
@@ -188,7 +188,12 @@ each of the twelve pads, so its figures hold only with all of them bonded.
      - 2% a rail
      - VDD 0.242%, VSS 0.219% (``make check-ir``)
 
-The pads' own current and the IOVDD and IOVSS nets are not part of that analysis.
+The pads' own current and the IOVDD and IOVSS nets are not part of that analysis. The hand-off's
+IR report maps the drop at each cell's supply pin at the workload's power (run 012, VDD first):
+
+.. image:: images/ir_VDD.png
+
+.. image:: images/ir_VSS.png
 
 Clocks and pin timing
 ---------------------
@@ -247,7 +252,7 @@ driver is modelled as a ``sg13g2_buf_4``. An input delay is the time after the r
 within which the board changes the pin, from 0 ns to the figure given. An output delay is the
 setup time that the receiver and the board need before the reference edge, with 0 ns of hold
 after it. The slack columns give the worst functional endpoint of each interface in sign-off's
-timing tables of run 010, in the ``func`` mode, with the scan data inputs left out (``bist``
+timing tables of run 012, in the ``func`` mode, with the scan data inputs left out (``bist``
 gives the same).
 
 .. list-table::
@@ -262,33 +267,33 @@ gives the same).
    * - ``adc_data``, ``adc_ovr``
      - ``clk_sample`` rising
      - input 4.5 ns
-     - +2.061
-     - +0.251
+     - +2.201
+     - +0.171
    * - ``mtx_data``
      - ``mtx_clk`` rising and falling
      - input 4.5 ns at each edge
-     - +0.895
-     - +0.469
+     - +1.441
+     - +0.436
    * - ``dac_data``
      - ``dac_clk`` rising
      - output 4.0 ns
-     - +0.992
-     - +0.395
+     - +0.866
+     - +0.410
    * - ``mrx_data``
      - ``mrx_clk`` rising and falling
      - output 5.0 ns at each edge
-     - +0.785
+     - +0.773
      - +0.333
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sck`` falling
      - input 20 ns
-     - +0.715
-     - +25.650
+     - +0.550
+     - +25.752
    * - ``spi_miso``
      - ``spi_sck`` rising
      - output 20 ns
-     - +21.478
-     - +2.590
+     - +21.462
+     - +2.588
    * - ``irq``, ``alarm_n``, ``uart_tx``
      - none (asynchronous)
      - 5 ns from the launching register to the pin, the board taking 5 ns of a 10 ns bound
@@ -297,7 +302,7 @@ gives the same).
    * - ``rst_n``, ``uart_rx``
      - none (asynchronous)
      - 5 ns from the pin to the first flop, the board taking 5 ns of a 10 ns bound
-     - +0.023 (``rst_n`` recovery), +0.151
+     - +0.641 (``rst_n`` recovery), +0.351
      - not timed
 
 The hold slack on ``dac_data`` and ``mrx_data`` is in effect the data lag at the pins at the fast
@@ -306,8 +311,8 @@ corner, with the derates applied and less the 50 ps hold uncertainty. The tight
 5 ns of a 50 ns period before the capturing rising edge. ``test_mode`` is static and timed in no
 mode, and ``scan_en`` is timed only in scan (below).
 
-The sample clock reaches the flops 2.588 to 2.904 ns after its pad, with 0.316 ns of skew over
-5,134 sinks (``make check-clock`` on the extracted wires of run 010), against 3.5 ns and 0.6 ns.
+The sample clock reaches the flops 2.653 to 3.014 ns after its pad, with 0.361 ns of skew over
+5,134 sinks (``make check-clock`` on the extracted wires of run 012), against 3.5 ns and 0.6 ns.
 
 Resets
 ------
@@ -525,8 +530,9 @@ window writes are dropped. A write that would clear DP_RST leaves it at 1 and se
 until ``A_BIST_EN`` has been low for a cycle, while the other bits of that write take effect.
 
 The testbench's run ``bist`` goes through this sequence, including a refused start and a refused
-release. We ran it with the simulator on the RTL and on the final netlist of run 010
-(``build/flow/final/6_final.v``, kit cell and SRAM models, no timing), logs in ``build/hi_work``.
+release. In run 012 sign-off's ``bench`` check ran it on the RTL, and its ``gatesim`` check on
+the synthesized and final netlists (kit cell and SRAM models, no timing) from four start states
+each.
 
 .. list-table::
    :header-rows: 1
@@ -535,12 +541,15 @@ release. We ran it with the simulator on the RTL and on the final netlist of run
      - Result
    * - RTL
      - ``BENCH PASS``, ``irq`` 20,489 cycles after the start took effect
+   * - synthesized netlist
+     - ``BENCH PASS`` from every start state, ``irq`` 20,489 cycles after the start took effect
    * - final netlist
-     - ``BENCH PASS``, ``irq`` 20,489 cycles after the start took effect
+     - ``BENCH PASS`` from every start state, ``irq`` 20,489 cycles after the start took effect
 
-Sign-off's ``bench`` and ``gatesim`` checks of run 010 ran the same run on the RTL and on the
-synthesized and final netlists, and all passed. The testbench injects no memory fault, so the
-self-test's fail path has not been seen in simulation.
+The run ``bist_faults`` plants stuck read-data bits and address lines in every memory (the plan,
+"Self-test with planted faults"). It passed in the same checks of run 012 on all three designs,
+with BIST_RESULT 0x53 after the first pass and 0xAC after the second, so the self-test's fail
+path has been seen in simulation. Coupling, transition and write-side faults are not planted.
 
 Scan test
 ---------
@@ -561,7 +570,7 @@ into eight chains. Chain k enters on ``adc_data[k]`` and leaves on ``dac_data[k]
   scan-in 5 ns after the rising edge and samples scan-out 5 ns before the next.
 
 Chain lengths come from ``python3 scripts/scan_chains.py build/flow/final/6_final.v --include
-build/hi_work/scan_chains.svh --list build/hi_work/chains.txt`` on the final netlist of run 010.
+build/hr_work/scan_chains.svh --list build/hr_work/chains.txt`` on the final netlist of run 012.
 The script needs ``--include``, where it writes the shift testbench's parameters.
 
 .. list-table::
@@ -637,11 +646,11 @@ its bit in the same cycle as it is applied, so chain 0 needs one shift less than
 tester must shift each chain by the number in the last column before its first bit reaches the
 scan-out pin.
 
-``make check-scan CHECKS_DIR=build/hi_work/checks SCAN_NETLIST=build/flow/final/6_final.v``
-traced the same chains and shifted a 70-bit pattern through all eight in 1,400 cycles (``PASS
-scan-shift``), with the SRAM enables low throughout. Sign-off timed the ``shift`` mode in run
-010 with +10.581 ns of setup at the slow corner and +0.110 ns of hold at the fast corner. No
-test patterns have been generated, so capture and fault coverage are unmeasured.
+``make check-scan``, run by ``make signoff`` on the final netlist of run 012, traced the same
+chains and shifted a 70-bit pattern through all eight in 1,400 cycles (``PASS scan-shift``),
+with the SRAM enables low throughout. Sign-off timed the ``shift`` mode in run 012 with
++10.588 ns of setup at the slow corner and +0.093 ns of hold at the fast corner. No test
+patterns have been generated, so capture and fault coverage are unmeasured.
 
 Hand-off views
 --------------
@@ -673,29 +682,36 @@ two layouts.
    * - ``jaufen_ifm_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - the constraints of each mode, flattened
 
-In run 010 ``make handoff`` wrote all 13 views, the GDS at 170 MB and each SPEF at 64 MB. Note
-that the kit has one extraction rule set, so the three SPEF files carry the same nominal
-parasitics. In the files of run 010 each holds 47,624 nets with the same total capacitance (a
-count of their ``*D_NET`` records). The
-timing models are built without the input driving cell, which would otherwise add its delay to
-every input arc.
+In run 012 ``make handoff`` wrote all 13 views, the GDS at 170 MB and each SPEF at 63 MB. Note
+that the kit has one extraction rule set, so the three SPEF files carry the same extracted values
+and differ only in their capacitance unit, 1.12 pF at the slow corner, 1 pF at the typical and
+0.88 pF at the fast one, the scale that sign-off's extraction applies. In the files of run 012
+each holds 46,980 nets (a count of their ``*D_NET`` records). The timing models are built
+without the input driving cell, which would otherwise add its delay to every input arc.
 
 What is not signed off
 ----------------------
 
-Run 010 ended ``SIGNOFF OPEN`` with 28 checks passed. The open items are listed in the README,
+Run 012 ended ``SIGNOFF OPEN`` with 28 checks passed. The open items are listed in the README,
 which holds the current state, and those that sign-off reads are in ``signoff/pending``. The ones
 that matter for integration are these.
 
 - Sign-off's ``routing`` check counts the bond pads' TopMetal2 ports as signal wiring above
   Metal5. No signal wire lies above Metal5 (``make check-signal-layers``), and the item is listed
   as a fault of the command.
-- Core utilization ends at 54.64% against the 52% that sized the outline.
 - The layout tool's extraction puts about 1.5 pF on each pad's bond-side pin, which sign-off's
   extraction does not see, so the flow leaves the port nets out of its own timing.
-- The fill lives only in the GDS, so no timing run includes its coupling.
-- The design-rule check ran without the kit's extra rules, and it does not count 1,099 markers
-  where the bond pads meet their I/O cells.
-- The cell count is 39,572 against the planned 32,000, with the canceller at six taps.
-- The testbench leaves some faults unseen (a memory fault for the self-test among them), and
-  three mutants survive.
+- The fill lives only in the GDS, so sign-off's timing does not include its coupling. The flow's
+  own timing of the filled database (``make check-fill-timing``, the router's extraction) gave
+  +0.029 ns of setup and +0.071 ns of hold with the fill in run 012.
+- The design-rule check of run 012 ran without the kit's extra rules, and it does not count
+  1,099 markers where the bond pads meet their I/O cells.
+- The current density of the power grid is an own check on sign-off's IR currents, not a check
+  of the sign-off command. In run 012 the first version of the script failed: it could not place
+  12,990 segments of the pad ring and the via stacks. With the script fixed (commit 95f7089) it
+  passed on the same run's currents at 1.25 times the workload, at most 0.36 of the technology
+  LEF's limit (Metal1 cell pins). Metal that no shape of the layout holds is judged at the
+  layer's minimum width.
+- The cell count is 39,572 in run 012 against the planned 32,000, with the canceller at six taps.
+- The testbench leaves some faults unseen (coupling, transition and write-side memory faults
+  among them), and three mutants survive in run 012.

@@ -228,3 +228,50 @@ Bad input
 ``make check-fill-timing-bad`` runs the same check with the sample clock 0.5 ns shorter in func
 and bist. On the pass 2 layout it failed as it must (setup -0.471 ns in func and bist at the slow
 corner with the fill).
+
+Sign-off on the pass 2 layout
+-----------------------------
+
+A whole sign-off run on the pass 2 layout (committed bench of 43a09fc, locked limits with the die
+goal) passed 28 checks; ``routing`` stayed open on its pending row, and ``record`` failed on one
+figure, 2,212 endpoints under exceptions against the 2,208 recorded by run 010, which the new
+layout moves. DRC (density deck included), LVS, IR, clocks and electrical passed. Slack, sign-off
+against the flow's own extraction without fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Sign-off setup
+     - Flow setup
+     - Sign-off hold
+     - Flow hold
+   * - func, slow
+     - +0.201 (``uart_tx`` output); +0.258 register to register
+     - +0.129 (``tlm_sum_q[24]``)
+     - +0.276
+     - +0.281
+   * - func, fast
+     - +2.757
+     - +2.743
+     - +0.052
+     - +0.060
+   * - shift, slow
+     - +10.588
+     - +10.497
+     - +0.329
+     - +0.326
+   * - shift, fast
+     - +13.174
+     - +13.055
+     - +0.093
+     - +0.108
+
+On this layout the flow reads the diplexer path 130 ps worse than sign-off (+0.129 against
++0.258), so its worst setup figure lies 72 ps under sign-off's, outside the 50 ps we aim for, on
+the safe side. The launch and capture clocks agree within 60 ps; the data path is 70 ps longer.
+The router's extraction gives more capacitance than sign-off's with the same rules: over the
+36,715 nets that both extractions load with more than 1 fF, 2.8% more in all and 5.8% more at the
+median net (10th to 90th percentile: 1.00 to 1.18 times). We keep the router's extraction for the
+filled-database timing, since sign-off's does not see fill at all, and read its figures as the
+more pessimistic of the two. Hold agrees within 15 ps.

@@ -115,12 +115,49 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 757,966
+   * - 011 filled-database timing, run 010 layout
+     - 43a09fc
+     - flow timing with the fill
+     - -0.023 with the fill, +0.030 without
+     - -0.292
+     - +0.084 (fast, with the fill)
+     - 0
+     - not run
+     - 757,966
+   * - 011 pass 1
+     - 43a09fc with the changes of 746b289 but the ECO order
+     - GDS, flow timing with the fill
+     - -0.803 with the fill, -0.632 without
+     - not read
+     - +0.061 (fast, with the fill)
+     - 0
+     - 0 (router)
+     - not read
+   * - 011 pass 2, sign-off
+     - 746b289 (flow), bench of 43a09fc
+     - sign-off, every check
+     - +0.201 (sign-off); +0.029 (flow, with the fill)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 753,790
+   * - 012 release, from a clean checkout
+     - f8d8e25 (own checks again at 95f7089)
+     - ``make signoff --record``, hand-off
+     - +0.201 (sign-off); +0.029 (flow, with the fill)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 753,787
 
-``signoff.csv`` holds the main figures of run 010, written by ``signoff run --record``; sign-off's
+``signoff.csv`` holds the main figures of run 012, written by ``signoff run --record``; sign-off's
 ``record`` check compares later runs with it.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks
 on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
-``009_eco_with_wires.rst`` and ``010_final_signoff.rst``. The flow keeps every run's logs under
+``009_eco_with_wires.rst``, ``010_final_signoff.rst``, ``011_filled_timing.rst`` and
+``012_release.rst``. The flow keeps every run's logs under
 ``build/``, which is not committed.

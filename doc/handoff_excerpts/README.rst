@@ -2,8 +2,11 @@ Hand-off excerpts
 =================
 
 The hand-off views are written into ``build/handoff/`` by ``make handoff`` and are not kept in the
-repository. The files here are short excerpts of them, taken from one run of the target on the
-final layout of run 010 (``build/flow/final``, database sha256 ``ffea9ae0...``).
+repository. The files here are short excerpts of them, taken from the hand-off of run 012 on
+commit f8d8e25, with ``runs/signoff.csv`` as that run's sign-off rewrote it. The layout is
+``build/flow/final``, database sha256
+``3c3a89f04c8c07b8909d8793a317cbda8c1ea2773a57db16fb492cc543e25299``. The hand-off passed: it
+wrote all 13 views and every report, the timing reports of the filled database included.
 
 .. list-table::
    :header-rows: 1
@@ -18,39 +21,25 @@ final layout of run 010 (``build/flow/final``, database sha256 ``ffea9ae0...``).
      - the spare-cell list: the first 8 of 1,078 cells (77 clusters)
      - ``scripts/spare_list.py``
    * - ``ir.txt``
-     - the IR report: drop per rail at 1 and 1.25 times the workload's power
+     - the IR report: drop per rail at 1 and 1.25 times the workload's power, and the first two
+       of the 21 feed points
      - ``scripts/ir_map.py``
    * - ``current_density.txt``
-     - the current-density check, worst segment or via of each layer
-     - ``make check-current-density POWER_LAYOUT=``
+     - the current-density check on the currents of run 012, worst segment or via of each layer
+     - ``make check-current-density``
+   * - ``timing_summary.txt``
+     - the filled-database timing: worst slack by mode and corner with and without the fill,
+       beside sign-off's, and the capacitance that the fill adds
+     - ``make check-fill-timing`` (``scripts/fill_timing_summary.py``)
    * - ``manifest.txt``
-     - the manifest: its header and five of its 19 lines
+     - the manifest: its header and five of its 26 lines
      - ``scripts/manifest.py``
 
-The IR and current-density figures come from the sign-off run folder ``build/signoff_full``,
-which holds an earlier layout than the final one:
+The IR report and the current-density check read the sign-off run of run 012
+(``build/signoff_full``), which read the same layout as the hand-off: die 2,625 um, 351,966
+components and 46,916 nets in both.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layout
-     - Die (um)
-     - Components
-     - Nets
-   * - read by ``build/signoff_full``
-     - 2,627
-     - 350,350
-     - 47,146
-   * - final, run 010
-     - 2,625
-     - 351,516
-     - 47,560
-
-Its power is 27.6 mW, not the 54.4 mW of run 010, and its VDD drop of 2.04% at the workload's power
-is the one that run 008 had already left behind. The hand-off therefore fails on its IR report,
-and ``make check-current-density`` fails on the same comparison. The excerpt above was made with
-``POWER_LAYOUT=`` set empty, which judges the grid of that run against its own layout. Both will
-hold for the final layout only after a whole sign-off run on it replaces the folder.
-
-The timing reports of the filled database were not present (``build/checks/fill_timing/``), and
-the target failed naming each of the seven missing files.
+In run 012 itself the current-density check failed with 12,990 faults: its first version could
+not place the segments of the pad ring's supply bars and of the via stacks between rails and
+straps. ``current_density.txt`` is the fixed check (commit 95f7089) on the same run's currents,
+with 0 faults.

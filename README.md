@@ -10,78 +10,111 @@ samples before the DAC. Eight SRAMs hold the snapshot history, the tilt tables a
 frames, and a memory self-test runs through their BIST ports. The chip is one flat level with an
 84-pad ring.
 
-![Routed layout](doc/images/layout_routed.png)
+<img src="doc/images/layout_routed.png" alt="Routed layout of run 012" width="450">
 
-The picture is the routed design of run 010 (`make picture` on the final DEF): the pad ring, the
-four history banks in one column in the east half, the tilt tables west of centre, the telemetry
-buffers in the south and the logic in the west half.
+The picture is the routed and filled layout of the release run 012 (`make picture` on the final
+DEF): the pad ring, the four history banks in one column in the east half, the tilt tables west of
+centre, the telemetry buffers in the south and the logic in the west half. The placement by unit
+is in `doc/plan.rst`.
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 95f7089; the commits after it change only documents.
+Its figures come from run 012 (`runs/012_release.rst`): `make signoff SIGNOFF_ARGS=--record` and
+`make handoff` from a clean checkout of commit f8d8e25 with an empty `build/`. Commit 95f7089
+differs from f8d8e25 only in the current-density script, which failed in that run for faults of
+its own; the own checks were run again at 95f7089 on the same build (`make signoff
+SIGNOFF_REUSE=1`), and all eleven passed.
+
+**The design is not signed off.** The sign-off command ends `SIGNOFF OPEN`: 28 checks pass, and
+one is open on its row in `signoff/pending`:
+
+| Pending row | Figure | Cause |
+|---|---|---|
+| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010, 011 and 012 with the same result. |
+
+No own check misses its target, so `signoff/pending` holds no other row.
 
 ## Targets and results
 
-Figures come from commit 221436b (layout of commit 69c6378) and the whole sign-off run 010 on it,
-except where a row names another run. **The design is not signed off.**
+Figures from run 012 unless a row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample clock | 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | met in `func`, `shift` and `bist` at every corner: +0.023 ns worst (release of `rst_n` into the SPI side, func, slow) | sign-off `slack`, run 010 |
-| Hold | 50 ps uncertainty | met in every mode and corner: +0.049 ns worst (tilt table data pin, func, fast) | sign-off `slack`, run 010 |
-| Power | none | 54.4 mW on the bench's workload | sign-off `power`, run 010 |
-| Asynchronous outputs (`irq`, `alarm_n`, `uart_tx`) | 5 ns from register to pin | met | sign-off `slack`, run 010 |
+| Sample clock | 100 MHz, slow corner, 5% OCV, 0.3 ns setup uncertainty | met in `func`, `shift` and `bist` at every corner: +0.201 ns worst (`uart_tx` output, func, slow), +0.258 ns register to register | sign-off `slack` |
+| Hold | 50 ps uncertainty | met in every mode and corner: +0.052 ns worst (tilt table data pin, func, fast) | sign-off `slack` |
+| Timing with the fill | closes on the filled database | +0.029 ns setup, +0.071 ns hold with every metal fill shape, the router's extraction | `make check-fill-timing` |
+| Asynchronous outputs (`irq`, `alarm_n`, `uart_tx`) | 5 ns from register to pin | met, +0.201 ns | sign-off `slack` |
 | Throughput | 1000 samples per 1000 cycles at `mrx_data` and `dac_data` | 1000 and 1000 | bench `workload`, sign-off `goals` |
-| Insertion delay from the pad | at most 3.5 ns | 2.588 to 2.904 ns | `make check-clock`, extracted wires, run 010 |
-| Clock skew | at most 0.6 ns | 0.316 ns | `make check-clock`, run 010 |
-| Clock-pin slew | at most 150 ps at the typical corner | met on every pin | sign-off `clocks`, run 010 |
-| Port budgets (ADC, DAC, modem, SPI) | as locked | met | sign-off `slack`, run 010 |
-| Pin slew and load | Liberty limits | met (28 of 28) | sign-off `electrical`, run 010 |
-| Core utilization | 52% sizes the outline | 52.0% at the floorplan; 54.64% after tree, repair, spares and decap | floorplan; `make check-utilization`, run 010 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the bond-pad ports on TopMetal2 fail sign-off `routing` | `make check-signal-layers`; run 010 |
-| Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | VDD 0.194%, VSS 0.175% at 1x; 0.242% and 0.219% at 1.25x | sign-off `ir`, `make check-ir`, run 010 |
-| Decap | at least 6% of standard-cell area | 6.42% | `make check-decap`, run 010 |
-| Spares | at least 1.5% of instances, no core point over 250 um | 2.23%, 77 clusters, farthest point 227.4 um | `make check-spares`, run 010 |
-| Antenna, LVS | clean | clean (LVS 25 of 25 with the fill) | sign-off `antenna`, `lvs`, run 010 |
-| DRC | clean | clean: front, back, well and density decks; 1,099 uncounted markers where the bond pads meet their I/O cells | sign-off `drc`, run 010 |
-| Cells | about 32,000 | 39,572 after synthesis with six canceller taps | sign-off `size`, run 008 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | coverage passes; 28 of 30 and 19 of 20 | sign-off `coverage` and `mutants`, run 010 |
-| Self-test on the final netlist | passes | passes (sign-off `gatesim` of run `bist`) | run 010 |
-| Scan shift, reset from X | every chain, no unknown output | pass on the final netlist | `make check-scan`, `make check-reset-x`, run 010 |
+| Power | none | 54.4 mW on the bench's workload | sign-off `power` |
+| Outline | die at most 6,890,625 um2, fixed at RTL freeze | 2,625 um square, core 1,898.9 x 1,897.6 um | sign-off `goals`, `make check-floorplan` |
+| Core utilization | 52% as defined at RTL freeze | 52.03% (synthesized cells with the scan swap, plus macros, over the core); 54.53% routed, with tree, repair, spare and decap cells | `make check-utilization` |
+| Insertion delay from the pad | at most 3.5 ns | 2.653 to 3.014 ns | `make check-clock`, extracted wires |
+| Clock skew | at most 0.6 ns | 0.361 ns | `make check-clock` |
+| Clock-pin slew | at most 150 ps at the typical corner | 55 ps | sign-off `clocks` |
+| Port budgets (ADC, DAC, modem, SPI) | as locked | met, port skew within its bars | sign-off `slack`, `clocks` |
+| Pin slew and load | Liberty limits | met (28 of 28) | sign-off `electrical` |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; sign-off `routing` open (above) | `make check-signal-layers` |
+| Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | VDD 0.194%, VSS 0.176% at 1x; 0.242% and 0.219% at 1.25x | sign-off `ir`, `make check-ir` |
+| Current density | technology LEF limits at 1.25 times the workload | 0.356 of the limit at worst (Metal1 cell pins) | `make check-current-density` |
+| Decap | at least 6% of standard-cell area | 6.45% | `make check-decap` |
+| Spares | at least 1.5% of instances, no core point over 250 um | 2.26%, 77 clusters, farthest point 227.4 um | `make check-spares` |
+| Antenna, LVS | clean | clean (LVS 25 of 25 with the fill) | sign-off `antenna`, `lvs` |
+| DRC | clean | clean: main, well and density decks, 0 markers; 1,099 uncounted markers where the bond pads meet their I/O cells; the extra rules below | sign-off `drc` |
+| Cells | about 32,000 | 39,572 after synthesis with six canceller taps | sign-off `size` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.89% and 97.18%; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| Self-test | passes, and reports a planted fault | passes; with planted faults it reports exactly the faulty macros (0x53, then 0xAC), on the RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
+| Scan shift, reset from X | every chain, no unknown output | 5,206 flops on 8 chains shifted; RTL and both netlists known after reset | `make check-scan`, `make check-reset-x` |
 
-## State
+## Closed and open
 
 Closed:
 
-- Specification, interface and design review (`doc/`); bit-exact model and cases; the whole RTL
-  with `CANCEL_TAPS` = 6; the self-checking testbench with seven runs.
-- Constraints for `func`, `shift` and `bist`; synthesis, floorplan, pad ring, power grid, scan
-  swap and stitch, placement, clock tree, routing, ECO, fill and GDS; CI through placement with
-  equivalence, early sign-off and the floorplan and scan rules.
+- Specification, interface, design review and integration notes (`doc/`); bit-exact model and
+  cases; the whole RTL with `CANCEL_TAPS` = 6; the self-checking testbench with eight runs, one of
+  which plants memory faults for the self-test.
+- Constraints for `func`, `shift` and `bist`; synthesis, fixed outline, pad ring, power grid,
+  scan, placement, clock tree, routing, ECO, fill and GDS, rebuilt from a clean checkout by
+  `make signoff`, which then runs the sign-off command and every own check.
 - RTL freeze at commit 3229a92, with one later change (the SPI idle flag, fa5e90d) for a sign-off
-  report (`doc/plan.rst`, "RTL freeze").
-- The core supply pads sit on VDD and VSS and are strapped to the core ring at every pad slot;
-  every rail of the core grid is fed.
-- Whole sign-off runs 008 and 010 in every mode at every corner. In run 010 every check passes
-  but `routing` (a fault of the command, below): `SIGNOFF OPEN`, 28 passed. Its figures are in
-  `runs/signoff.csv`, written by that run with `--record`.
-- Hand-off views (`make handoff`).
+  report; the outline and the utilization definition (`doc/plan.rst`, "RTL freeze").
+- Timing on the filled database (runs 011 and 012): the fill is written into a copy of the routed
+  database, and every mode closes with it at both corners.
+- Hand-off views (`make handoff`, below) and their excerpts in `doc/handoff_excerpts`.
 
-Open (each row that sign-off reads is in `signoff/pending`):
+Open:
 
-- Sign-off `routing` counts the bond pads' TopMetal2 port shapes as signal wiring (listed as a
-  fault of the command; `scripts/check_signal_layers.py` stands in). Retried with sign-off 1.6d.
-- Mutant survivors: the low pilot's sine register without reset and history bank 3's clock-gate
-  enable stuck at 1 make no difference at the pins; `rd_seen_q` without reset is masked by the
-  reset guard. The prover left the first and the last undecided.
-- Bench weaknesses: pilot levels are log2 in eighths, so a small arithmetic fault passes unless it
-  crosses a step; the looped telemetry carrier is decoded by the chip's own demodulator, not
-  compared sample by sample; no test injects a memory fault for the self-test; outputs are
-  checked idle only from three cycles after a DP_RST write.
-- The layout tool's extraction puts 1.5 pF on each pad's bond-side pin, which the sign-off
-  extraction does not see; the flow leaves the port nets out of its timing
-  (`flow/wire_parasitics.tcl`). The fill lives only in the GDS, so neither the flow's timing nor
-  sign-off's sees its coupling.
-- Core utilization ends at 54.64% against the 52% that sized the outline.
-- The cell count is 39,572 against about 32,000 with the canceller at its minimum of six taps;
+- Sign-off `routing`, the pending row above.
+- The kit's extra design rules have not run to the end on a final GDS in time for this release:
+  `make drc-extra` on the run 012 GDS and the same deck on the run 010 GDS were still running when
+  this was written (`runs/012_release.rst`).
+- The cell count is 39,572 against about 32,000, with the canceller at its minimum of six taps;
   the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
   was cut or added to move it.
+- The flow's own extraction reads 2.8% more wire capacitance than sign-off's with the same rules,
+  so its setup slack lies up to 72 ps under sign-off's (run 011). The filled-database timing leaves
+  out the Activ and GatPoly fill and any model of floating metal.
+- The layout tool's extraction puts 1.5 pF on each pad's bond-side pin, which the sign-off
+  extraction does not see; the flow leaves the port nets out of its timing
+  (`flow/wire_parasitics.tcl`).
+- Bench weaknesses: a fault that moves a pilot detector's quadrature sum by less than one step of
+  its dump, or only the lowest bit of the smaller of I and Q, reaches no port; the looped carrier
+  is compared with the bench's own evaluation of the plan's formula, not with the model's output;
+  the planted memory faults are stuck-at faults only. Three mutants survive; the plan's
+  verification notes give for each why no port or register can show it.
+- The current-density check judges metal that no shape of the layout holds (via-stack landings,
+  pad metal) at the layer's minimum width.
+
+## Hand-off views
+
+`make handoff` writes into `build/handoff/`, from the final database and the filled GDS, without
+rerunning a stage: the filled GDS with pad ring and seal ring; the routed netlist with and without
+supply pins; a LEF abstract; Liberty models and SPEF at the slow, typical and fast corners (the
+SPEF's capacitance scaled as sign-off scales it); one flattened SDC per mode; the pin list of the
+84 pads; the spare-cell list and map; the IR reports and voltage maps of each rail; the timing
+reports of the filled database; and a manifest with each view's size, checksum, run and commit.
+None of them is committed; excerpts are in `doc/handoff_excerpts`, and `doc/integration.rst`
+describes their use.
 
 ## Layout of the repository
 
@@ -89,14 +122,14 @@ Open (each row that sign-off reads is in `signoff/pending`):
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ifm_pkg.sv` is generated by `model/filter_design.py` |
 | `views/` | Liberty and model of the kit's bond pad, which ships without them |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the SRAM models in which it plants faults |
 | `model/` | the bit-exact Python model and the generator of the testbench cases |
 | `tests/cases/` | generated bit-exact cases (stimulus and expected outputs) |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |
 | `flow/` | floorplan, pad ring, power grid, scan, clock tree, routing and finishing scripts and settings |
-| `scripts/` | the project's own checks (floorplan rules, reset from X, scan shift, clock insertion, utilization, decap, spares, IR margin) |
+| `scripts/` | the project's own checks (floorplan rules, reset from X, scan shift, clock insertion, utilization, decap, spares, IR margin, current density, filled-database timing), the summary of `make signoff` and the hand-off reports |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `doc/` | the plan (specification, floorplan, clocking, budgets), the interface and the design review |
+| `doc/` | the plan (specification, floorplan, clocking, budgets), the interface, the design review, the integration notes and the hand-off excerpts |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and the step each one runs |
 
@@ -113,10 +146,14 @@ compares them with the committed ones, runs the sign-off command's lock, design 
 synthesizes and places the chip, runs the reset and scan simulations, proves the placed netlist
 equal to the RTL, runs the sign-off command's early checks on the placed DEF, and holds the
 placed design to the floorplan and scan rules. It prints `N passed, N failed` at the end; on a
-clean clone at commit 61743d5 it took 18 minutes, 14 of them in the bench, coverage and mutant checks.
+clean clone at commit f8d8e25 it took 19 minutes, beside the release run.
 
-`make place`, `make cts`, `make route`, `make finish` and `make signoff` run the flow stage by
-stage; each stage saves a DEF in `build/flow/def/`. `build/` may be a link to a cache folder.
-`make handoff` writes the hand-off views of the finished layout into `build/handoff/` without
-rerunning a stage: the GDS, the routed netlist with and without supply pins, a LEF abstract,
-Liberty models and SPEF for the slow, typical and fast corners, and one flattened SDC for each mode.
+`make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage
+saves a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds
+the level to the filled GDS, runs the sign-off command into `build/signoff_full` (add
+`SIGNOFF_ARGS=--record` to record its figures in `runs/signoff.csv`), then every own check into
+`build/signoff_checks`, and ends with one line per check and the command's verdict; it fails on
+any failed check that `signoff/pending` does not list. On 8 threads run 012 took 9 minutes to the
+GDS, 88 in the sign-off command and 2 in the own checks. `make handoff` follows it. `make
+drc-extra` runs the design-rule check alone with the kit's extra rules, which the other runs leave
+out at this size. `tools/README.rst` names the tools that each step runs, with their versions.
