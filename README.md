@@ -22,8 +22,8 @@ is in `doc/plan.rst`.
 Release 1.0 is the design and flow of commit 95f7089; the commits after it change only documents.
 Its figures come from run 012 (`runs/012_release.rst`): `make signoff SIGNOFF_ARGS=--record` and
 `make handoff` from a clean checkout of commit f8d8e25 with an empty `build/`. Commit 95f7089
-differs from f8d8e25 only in the current-density script, which failed in that run for faults of
-its own; the own checks were run again at 95f7089 on the same build (`make signoff
+differs from f8d8e25 only in the current-density check (its script and its make lines), which
+failed in that run for faults of its own, and in the figures that run recorded; the own checks were run again at 95f7089 on the same build (`make signoff
 SIGNOFF_REUSE=1`), and all eleven passed.
 
 **The design is not signed off.** The sign-off command ends `SIGNOFF OPEN`: 28 checks pass, and
