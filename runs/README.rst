@@ -151,13 +151,22 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 753,787
+   * - 013 release, repeated from a clean checkout
+     - aa733e3 (design and flow of 95f7089)
+     - ``make signoff --record``, hand-off, exit 0
+     - +0.201 (sign-off); +0.029 (flow, with the fill)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 753,787
 
-``signoff.csv`` holds the main figures of run 012, written by ``signoff run --record``; sign-off's
+``signoff.csv`` holds the main figures of run 013 (equal to run 012's), written by ``signoff run --record``; sign-off's
 ``record`` check compares later runs with it.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks
 on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
-``009_eco_with_wires.rst``, ``010_final_signoff.rst``, ``011_filled_timing.rst`` and
-``012_release.rst``. The flow keeps every run's logs under
+``009_eco_with_wires.rst``, ``010_final_signoff.rst``, ``011_filled_timing.rst``,
+``012_release.rst`` and ``013_release_repeat.rst``. The flow keeps every run's logs under
 ``build/``, which is not committed.

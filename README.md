@@ -20,24 +20,24 @@ is in `doc/plan.rst`.
 ## Release 1.0
 
 Release 1.0 is the design and flow of commit 95f7089; the commits after it change only documents.
-Its figures come from run 012 (`runs/012_release.rst`): `make signoff SIGNOFF_ARGS=--record` and
-`make handoff` from a clean checkout of commit f8d8e25 with an empty `build/`. Commit 95f7089
-differs from f8d8e25 only in the current-density check (its script and its make lines), which
-failed in that run for faults of its own, and in the figures that run recorded; the own checks were run again at 95f7089 on the same build (`make signoff
-SIGNOFF_REUSE=1`), and all eleven passed.
+Its figures come from run 013 (`runs/013_release_repeat.rst`): `make signoff SIGNOFF_ARGS=--record`
+and `make handoff` from a clean checkout of commit aa733e3 (the design and flow of 95f7089) with an
+empty `build/`. Both ended with exit 0. The first release run, 012 at commit f8d8e25, built the same
+layout byte for byte and gave the same figures, but its current-density check failed for faults of
+the script, fixed in 95f7089 (`runs/012_release.rst`).
 
 **The design is not signed off.** The sign-off command ends `SIGNOFF OPEN`: 28 checks pass, and
 one is open on its row in `signoff/pending`:
 
 | Pending row | Figure | Cause |
 |---|---|---|
-| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010, 011 and 012 with the same result. |
+| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010, 011, 012 and 013 with the same result. |
 
 No own check misses its target, so `signoff/pending` holds no other row.
 
 ## Targets and results
 
-Figures from run 012 unless a row names another source.
+Figures from run 013 unless a row names another source; run 012 gave the same ones.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -78,7 +78,7 @@ Closed:
   `make signoff`, which then runs the sign-off command and every own check.
 - RTL freeze at commit 3229a92, with one later change (the SPI idle flag, fa5e90d) for a sign-off
   report; the outline and the utilization definition (`doc/plan.rst`, "RTL freeze").
-- Timing on the filled database (runs 011 and 012): the fill is written into a copy of the routed
+- Timing on the filled database (runs 011 to 013): the fill is written into a copy of the routed
   database, and every mode closes with it at both corners.
 - Hand-off views (`make handoff`, below) and their excerpts in `doc/handoff_excerpts`.
 
