@@ -81,14 +81,16 @@ check-current-density-bad:
 
 # DESIGN RULES WITH THE KIT'S EXTRA RULES
 # Left out of every other run at this size (signoff/jaufen_ifm.toml, DECKS); this runs the drc
-# check alone on the final GDS with them, from a copy of the configuration.
+# check alone on the final GDS with them, from a copy of the configuration. With more than two
+# cores the command cuts the extra deck into six runs by rule group; with two it ran as one run on
+# one core and had not ended after five hours.
 EXTRA_RULES_DIR := build/signoff_extra_rules
 
 drc-extra: $(FINAL_GDS)
 	mkdir -p $(EXTRA_RULES_DIR)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_RULES_DIR)/jaufen_ifm.toml
 	grep -q '^extra_rules = true$$' $(EXTRA_RULES_DIR)/jaufen_ifm.toml
-	signoff run $(EXTRA_RULES_DIR)/jaufen_ifm.toml --only drc -j 2 --out $(EXTRA_RULES_DIR)/run
+	signoff run $(EXTRA_RULES_DIR)/jaufen_ifm.toml --only drc -j 8 --out $(EXTRA_RULES_DIR)/run
 
 # CONTINUOUS INTEGRATION
 ci:
