@@ -10,7 +10,18 @@ include tools/flow.mk
 
 SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
 
-.PHONY: vectors vectors-check bench picture check-signal-layers drc-extra ci clean
+.PHONY: vectors vectors-check bench picture check-signal-layers drc-extra ci clean python-packages
+
+# PYTHON PACKAGES
+# The checks read with NumPy; the spare map and the hand-off's IR maps are drawn with matplotlib.
+# Installed from PyPI where missing, so that every machine draws the same pictures.
+PYTHON_PACKAGES := numpy matplotlib
+python-packages:
+	@for pkg in $(PYTHON_PACKAGES); do \
+	  python3 -c "import $$pkg" 2>/dev/null || python3 -m pip install --quiet $$pkg || exit 1; \
+	done
+
+signoff handoff: python-packages
 
 # VECTORS
 # The generated RTL package and the bit-exact cases are committed; these rebuild and compare them.
