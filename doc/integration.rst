@@ -704,8 +704,9 @@ that matter for integration are these.
 - The fill lives only in the GDS, so sign-off's timing does not include its coupling. The flow's
   own timing of the filled database (``make check-fill-timing``, the router's extraction) gave
   +0.029 ns of setup and +0.071 ns of hold with the fill in run 012.
-- The design-rule check of run 012 ran without the kit's extra rules, and it does not count
-  1,099 markers where the bond pads meet their I/O cells.
+- The design-rule check of every sign-off run leaves out the kit's extra rules at this size. They
+  ran apart on the same layout in run 014b (``make drc-extra``): 863 rules, no marker. No run
+  counts the 1,099 markers where the bond pads meet their I/O cells, inside the kit's cells.
 - The current density of the power grid is an own check on sign-off's IR currents, not a check
   of the sign-off command. In run 012 the first version of the script failed: it could not place
   12,990 segments of the pad ring and the via stacks. With the script fixed (commit 95f7089) it

@@ -160,13 +160,31 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 753,787
+   * - 014a release, repeated on a new machine
+     - 62682b0 (design and flow of 95f7089)
+     - ``make signoff --record`` exit 0; hand-off exit 0 at 027de95
+     - +0.201 (sign-off); +0.029 (flow, with the fill)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 753,787
+   * - 014b drc check with the kit's extra rules
+     - 62682b0
+     - ``make drc-extra``, 863 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
 
-``signoff.csv`` holds the main figures of run 013 (equal to run 012's), written by ``signoff run --record``; sign-off's
+``signoff.csv`` holds the main figures of run 014a (equal to those of runs 012 and 013), written by ``signoff run --record``; sign-off's
 ``record`` check compares later runs with it.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks
 on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
 ``009_eco_with_wires.rst``, ``010_final_signoff.rst``, ``011_filled_timing.rst``,
-``012_release.rst`` and ``013_release_repeat.rst``. The flow keeps every run's logs under
+``012_release.rst``, ``013_release_repeat.rst`` and ``014_new_machine_and_extra_rules.rst``. The flow keeps every run's logs under
 ``build/``, which is not committed.

@@ -13,31 +13,34 @@ frames, and a memory self-test runs through their BIST ports. The chip is one fl
 <img src="doc/images/layout_routed.png" alt="Routed layout of run 012" width="450">
 
 The picture is the routed and filled layout of the release run 012 (`make picture` on the final
-DEF): the pad ring, the four history banks in one column in the east half, the tilt tables west of
-centre, the telemetry buffers in the south and the logic in the west half. The placement by unit
-is in `doc/plan.rst`.
+DEF, which runs 013 and 014a rebuilt byte for byte): the pad ring, the four history banks in one
+column in the east half, the tilt tables west of centre, the telemetry buffers in the south and
+the logic in the west half. The placement by unit is in `doc/plan.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 95f7089; the commits after it change only documents.
-Its figures come from run 013 (`runs/013_release_repeat.rst`): `make signoff SIGNOFF_ARGS=--record`
-and `make handoff` from a clean checkout of commit aa733e3 (the design and flow of 95f7089) with an
-empty `build/`. Both ended with exit 0. The first release run, 012 at commit f8d8e25, built the same
-layout byte for byte and gave the same figures, but its current-density check failed for faults of
-the script, fixed in 95f7089 (`runs/012_release.rst`).
+Release 1.0 is the design and flow of commit 95f7089; the commits after it change documents, the
+core count of `make drc-extra` (62682b0) and the install of the Python packages that the pictures
+need (027de95). Its figures come from run 014a (`runs/014_new_machine_and_extra_rules.rst`):
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 62682b0 with an empty
+`build/`, on a new machine, and `make handoff` on that build at commit 027de95. Both ended with
+exit 0. Runs 012 (commit f8d8e25) and 013 (aa733e3) built the same layout byte for byte and gave
+the same figures; 012's current-density check failed for faults of the script, fixed in 95f7089
+(`runs/012_release.rst`). Run 014b ran the drc check with the kit's extra rules on the same layout:
+863 rules, no marker.
 
 **The design is not signed off.** The sign-off command ends `SIGNOFF OPEN`: 28 checks pass, and
 one is open on its row in `signoff/pending`:
 
 | Pending row | Figure | Cause |
 |---|---|---|
-| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010, 011, 012 and 013 with the same result. |
+| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008 and 010 to 014 with the same result. |
 
 No own check misses its target, so `signoff/pending` holds no other row.
 
 ## Targets and results
 
-Figures from run 013 unless a row names another source; run 012 gave the same ones.
+Figures from run 014a unless a row names another source; runs 012 and 013 gave the same ones.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -60,7 +63,7 @@ Figures from run 013 unless a row names another source; run 012 gave the same on
 | Decap | at least 6% of standard-cell area | 6.45% | `make check-decap` |
 | Spares | at least 1.5% of instances, no core point over 250 um | 2.26%, 77 clusters, farthest point 227.4 um | `make check-spares` |
 | Antenna, LVS | clean | clean (LVS 25 of 25 with the fill) | sign-off `antenna`, `lvs` |
-| DRC | clean | clean: main, well and density decks, 0 markers; 1,099 uncounted markers where the bond pads meet their I/O cells; the extra rules below | sign-off `drc` |
+| DRC | clean | clean: main, well and density decks, 591 rules, 0 markers; with the kit's extra rules (run 014b), 863 rules, 0 markers; 1,099 uncounted markers where the bond pads meet their I/O cells | sign-off `drc`; `make drc-extra` |
 | Cells | about 32,000 | 39,572 after synthesis with six canceller taps | sign-off `size` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.89% and 97.18%; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | Self-test | passes, and reports a planted fault | passes; with planted faults it reports exactly the faulty macros (0x53, then 0xAC), on the RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
@@ -78,16 +81,15 @@ Closed:
   `make signoff`, which then runs the sign-off command and every own check.
 - RTL freeze at commit 3229a92, with one later change (the SPI idle flag, fa5e90d) for a sign-off
   report; the outline and the utilization definition (`doc/plan.rst`, "RTL freeze").
-- Timing on the filled database (runs 011 to 013): the fill is written into a copy of the routed
+- Timing on the filled database (runs 011 to 014a): the fill is written into a copy of the routed
   database, and every mode closes with it at both corners.
 - Hand-off views (`make handoff`, below) and their excerpts in `doc/handoff_excerpts`.
+- The kit's extra design rules on the final GDS (run 014b, `make drc-extra`): 863 rules, no
+  marker, so nothing needed a fix.
 
 Open:
 
 - Sign-off `routing`, the pending row above.
-- The kit's extra design rules have not run to the end on a final GDS in time for this release:
-  `make drc-extra` on the run 012 GDS and the same deck on the run 010 GDS were still running when
-  this was written (`runs/012_release.rst`).
 - The cell count is 39,572 against about 32,000, with the canceller at its minimum of six taps;
   the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
   was cut or added to move it.
@@ -146,14 +148,15 @@ compares them with the committed ones, runs the sign-off command's lock, design 
 synthesizes and places the chip, runs the reset and scan simulations, proves the placed netlist
 equal to the RTL, runs the sign-off command's early checks on the placed DEF, and holds the
 placed design to the floorplan and scan rules. It prints `N passed, N failed` at the end; on a
-clean clone at commit f8d8e25 it took 19 minutes, beside the release run.
+clean clone at commit 027de95 it took 18 minutes, beside the extra-rules run.
 
 `make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage
 saves a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds
 the level to the filled GDS, runs the sign-off command into `build/signoff_full` (add
 `SIGNOFF_ARGS=--record` to record its figures in `runs/signoff.csv`), then every own check into
 `build/signoff_checks`, and ends with one line per check and the command's verdict; it fails on
-any failed check that `signoff/pending` does not list. On 8 threads run 012 took 9 minutes to the
-GDS, 88 in the sign-off command and 2 in the own checks. `make handoff` follows it. `make
+any failed check that `signoff/pending` does not list. On 8 threads run 014a took 8 minutes to the
+GDS, 76 in the sign-off command and 2 in the own checks. `make handoff` follows it. Both first run
+`make python-packages`, which installs NumPy and matplotlib from PyPI where they are missing. `make
 drc-extra` runs the design-rule check alone with the kit's extra rules, which the other runs leave
-out at this size. `tools/README.rst` names the tools that each step runs, with their versions.
+out at this size; on 8 cores it took 2 h 52 min in run 014b. `tools/README.rst` names the tools that each step runs, with their versions.
