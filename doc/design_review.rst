@@ -157,3 +157,114 @@ Second round
      - serious
      - Halos of 10 um on the pinless back edges, rows in the gap, spare clusters there.
      - Floorplan script and the spare-cell map (``make check-spares``, passes).
+
+Revision B
+----------
+
+The change after release 1.0 was reviewed in the same way, in two rounds. Rows B1 to B5 concern
+its first version, which held canceller adaptation on ADC over-range and was replaced by logging
+that stops on the loss alarm. Rows B6 to B11 concern that replacement. The last column names the
+runs and checks that cover each row and records no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Clipping is monotone, so it cannot change the sign of ``e(m)`` while the canceller's
+       estimate lies inside the ADC range. Skipping over-range samples conditions the loop on the
+       signal's amplitude, and with 1,500 codes of leakage and a receive signal uniform within
+       800 codes the held loop settles with about 127 codes of leakage left.
+     - serious
+     - Function dropped and replaced by logging that stops on the loss alarm, which has a stated
+       need (entries before a fault are lost to host latency).
+     - Nothing to test, since the function is gone.
+   * - B2
+     - A new flop on the datapath reset clears its CTRL bit on DP_RST, which the self-test
+       requires, so the bit reads 0 after every self-test.
+     - serious
+     - The new CTRL flop resets with the register side's reset net only, the one LOG_EN's flop
+       uses.
+     - Bench runs ``freeze_bist`` and ``freeze_resets``; equivalence of the ECO netlist with the
+       resynthesized patched RTL.
+   * - B3
+     - A spare flop that feeds a scan flop's next state or a clock gate makes capture depend on a
+       value that shift sets at random, so release 1.0's patterns fail good revision B dies.
+     - serious
+     - The new terms are forced to 0 by ``test_mode``, so every scan flop's next-state logic is
+       release 1.0's in test mode.
+     - Capture simulation on the ECO netlist with LOG_FREEZE and LOSS_ALARM at 1, against what
+       the release netlist captures; scan shift simulation through every chain.
+   * - B4
+     - The ECO is compared with a start that make rebuilds, so a changed tool or thread count
+       gives a different base and every target still passes.
+     - serious
+     - Checksums of the release's final DEF and of each drawn layer of its final GDS are kept in
+       the repository, and the ECO stage stops on a start that differs.
+     - Start checksum check of the ECO stage, with a run on a doctored start that must stop.
+   * - B5
+     - The cell estimate was low by two or three gates, and used spares could still be counted as
+       spares.
+     - minor
+     - The estimate is about 10 cells. The spare check on the ECO database counts unused spares
+       only, against 1.5% and 250 um.
+     - Spare check on the unused spares of the ECO database.
+   * - B6
+     - In capture with the read address at 0x01, the held read-data flop of bit 7 captures the
+       unscanned LOG_FREEZE, where release 1.0 captures 0.
+     - serious
+     - The bit is forced to 0 in test mode before the read-back.
+     - Capture simulation of B3, with the read address at 0x01.
+   * - B7
+     - A hold taken from the live alarm ends with a one-window alarm, and an unrelated CTRL write
+       (a table swap with LOG_EN from the driver's copy) restarts logging, so the entries before
+       the alarm are overwritten within 164 us at LOG_DIV 16.
+     - serious
+     - The hold is taken from the sticky LOSS_ALARM (STATUS bit 9), so logging stays stopped until
+       the host clears it.
+     - Bench run ``freeze_rearm``.
+   * - B8
+     - LOG_PTR is the oldest entry only once the ring has wrapped. After DP_RST, power-up or a
+       self-test, an alarm after about 150 snapshots leaves 874 stale entries beyond LOG_PTR.
+     - serious
+     - Valid entries run back from LOG_PTR - 1, and the host stops at the first entry whose
+       timestamp breaks the snapshot interval (interface note, "Logging stop on the loss alarm").
+     - Bench run ``freeze_unwrapped``, read back from LOG_PTR - 1 with the timestamps checked
+       against the model.
+   * - B9
+     - Incremental routing can move a neighbouring net onto Metal4 and Via3 while the
+       changed-mask list says Metal1 to Metal3, and a reused Metal4 mask then leaves that net
+       open.
+     - serious
+     - Every drawn layer of the ECO's GDS is compared with the release's, and the changed-mask
+       list is the layers that differ. The ECO fails when a layer outside the planned set
+       differs, and routing is confined to the planned layers.
+     - Layer comparison in ``make signoff`` for the ECO level, with a run on a GDS with one shape
+       moved on an unplanned layer that must fail.
+   * - B10
+     - If LOG_EN's flop sits behind a clock gate that opens only on register writes, a clear at
+       its data input waits for the next write.
+     - serious
+     - In the release netlist LOG_EN's flop is a scan flop clocked from the configuration clock
+       gate (``u_config_gate``), whose enable is the register-write strobe or reset. Its next
+       state is a mux on the CTRL address decode between the held value and write data bit 3.
+       The other flops behind that gate load the held write data whenever their address matches
+       and the gate is open, so they do not hold through their own enable logic and the gate's
+       enable cannot be widened. The hold therefore masks LOG_EN at the logger and at read data
+       bit 3.
+     - Bench runs ``freeze`` and ``freeze_rearm`` on the ECO's final netlist in gate simulation;
+       equivalence of the ECO netlist with the resynthesized patched RTL.
+   * - B11
+     - A write that changes LOG_FREEZE and LOG_EN together meets the hold in no stated order,
+       release 1.0 runs that write 1 to CTRL bit 7 expect it to read 0, and the faults of the
+       new logic are not counted.
+     - minor
+     - The hold is taken from LOG_FREEZE's next state, one rule for every write (interface note,
+       "Where requests meet"). Runs that write bit 7 are listed and changed. Every fault on the
+       hold path and the new read-back counts as untested.
+     - Bench run ``freeze_write``. The changed release runs are listed in the ECO's run record.

@@ -421,6 +421,10 @@ the whole register map.
      - LOG_EN, history logging
    * -
      -
+     - 7
+     - LOG_FREEZE, logging stops on the loss alarm (revision B, reads 0 in release 1.0)
+   * -
+     -
      - 8
      - TABLE_SWAP, write 1 to swap the tilt tables, reads 1 while pending
    * -
@@ -431,6 +435,10 @@ the whole register map.
      - STATUS
      - 0 to 3
      - BIST_DONE, BIST_FAIL, BIST_REFUSED (sticky), BIST_BUSY (live)
+   * -
+     -
+     - 9
+     - LOSS_ALARM, the loss alarm was raised (sticky)
    * -
      -
      - 10
@@ -495,6 +503,54 @@ LOG_PTR - 1 (modulo 1024). Field positions in an entry are in the interface note
 A host access that meets a logger write on the same bank waits one cycle. Snapshots are at least
 16 cycles apart, so the host never waits longer and sees no difference. LOG_PTR returns to 0 with
 DP_RST, while the entries stay. The host can write the ring as well, for example to clear it.
+
+Logging stop on the loss alarm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B can keep the ring as it stood when the loss alarm was raised, whatever the host's
+latency. CTRL bit 7, LOG_FREEZE, is live in revision B, where release 1.0 read it as 0. While
+LOG_FREEZE is 1 and STATUS bit 9 (LOSS_ALARM) is 1, the logger stops and CTRL bit 3 (LOG_EN)
+reads 0. The interface note (section "Logging stop on the loss alarm") gives the exact cycles.
+
+Every CTRL write writes bit 7 as well, so drivers must keep LOG_FREEZE in their copy of CTRL and
+write it as 1 in every CTRL write while the freeze is wanted, the writes that set DP_RST,
+TABLE_SWAP or BIST_START included. A driver that writes fixed CTRL values clears the bit. Only
+``rst_n`` resets it, and the datapath reset and the self-test leave it as it is.
+
+LOG_EN must also come from the copy. During the freeze CTRL bit 3 reads 0 while the stored bit
+stays 1, so a read-modify-write of CTRL stores LOG_EN = 0, and logging then stays off after the
+ring is re-armed. A CTRL write that sets LOG_EN during the freeze stores it but does not restart
+the logger.
+
+We arm the freeze as follows.
+
+#. Write CTRL with LOG_FREEZE set and the other bits from the copy, LOG_EN set if logging should
+   run.
+#. Clear STATUS bit 9 by writing 0x0200 to STATUS (0x02). The live alarm sets the bit again in
+   every cycle in which it is present (``alarm_n`` low), so read STATUS back and repeat the clear
+   once the alarm has gone.
+#. Set IRQ_ENABLE bit 9 if ``irq`` should signal the alarm.
+
+While STATUS bit 9 is 1 and LOG_FREEZE is 1, the logger stays stopped, so it does not start
+until the clear of the second step has held. The ring has frozen when STATUS bit 9 reads 1, CTRL
+bit 3 reads 0 although the copy has LOG_EN set, and LOG_PTR stands still over more than one
+snapshot interval.
+
+To read a frozen ring, the host reads LOG_PTR and walks back from entry LOG_PTR - 1 (modulo 1024).
+The timestamp of entry e is the word at 0x4000 + 16e (bits 15:0) with the word at 0x4000 + 16e + 1
+(bits 31:16). An entry is valid while its timestamp equals the newer entry's timestamp minus the
+snapshot interval (LOG_DIV, or 16 where LOG_DIV is below 16), modulo 2^32. The walk stops at the
+first entry that breaks this step, or after 1,024 entries. The step is needed because the ring
+may not have wrapped since power-up, the last datapath reset or a self-test, and the entries
+beyond the valid ones are then stale. A pause of logging breaks the step too, so the walk ends at
+the pause. The newest entry is the snapshot of the alarm's own cycle or of the last sampling cycle before it.
+The ring must be read before DP_RST or a self-test, because LOG_PTR returns to 0 with DP_RST and
+the self-test leaves the ring undefined.
+
+To re-arm after the read-out, the host clears STATUS bit 9 again by writing 0x0200 to STATUS.
+Logging resumes at once at entry LOG_PTR if the stored LOG_EN is 1, and the new entries overwrite
+the ring from there on. A host that wants the ring kept writes CTRL with LOG_EN at 0 before the
+clear.
 
 Memory self-test
 ----------------
@@ -660,6 +716,11 @@ sign-off command on it. ``make handoff`` then writes the views of that layout in
 ``build/handoff/`` without rerunning a stage. It fails if the routed database or the final GDS is
 missing, or if the routed database differs from the one beside the GDS, so that it never mixes
 two layouts.
+
+The same views of revision B go to ``build/handoff_revb/``, from revision B's own database, its
+sign-off run and its filled-database timing. Its pin list is release 1.0's byte for byte, and its abstract
+holds the same pins and shapes, written in another order (run 016b). Its spare list
+has a ``used`` column, and its spare map marks the 12 spares that the change uses.
 
 .. list-table::
    :header-rows: 1

@@ -228,6 +228,11 @@ registers.
      - TLM_RX_EN: inbound demodulator runs
    * -
      -
+     - 7
+     - 0
+     - LOG_FREEZE: logging stops on the sticky loss alarm (revision B, reads 0 in release 1.0)
+   * -
+     -
      - 8
      - 0
      - TABLE_SWAP: write 1 to request a swap, reads 1 while pending
@@ -518,6 +523,60 @@ While LOG_EN is 1, the snapshot is sampled during cycles n = (j+1) * LOG_DIV - 1
 2 and so on (the counter runs from cycle 0 whether or not logging is on) and written to entry
 LOG_PTR, which then advances modulo 1024. LOG_PTR returns to 0 with the datapath reset.
 
+Logging stop on the loss alarm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B adds LOG_FREEZE (CTRL bit 7), which stops the logger on the loss alarm so that the ring
+keeps the snapshots up to the alarm. Release 1.0 has no such bit and reads it as 0. With
+LOG_FREEZE at 0, revision B behaves exactly as release 1.0. LOG_FREEZE is reset to 0 by ``rst_n``
+only, and the datapath reset, MTX_RST and the self-test leave it unchanged. Like every CTRL bit it
+is written by every CTRL write, so it stays 1 only while each CTRL write carries bit 7 as 1 (the
+writes that set DP_RST and BIST_START included).
+
+During cycle c the hold is 1 when LOG_FREEZE's next state is 1, STATUS bit 9 (the sticky
+LOSS_ALARM) is 1 during cycle c and ``test_mode`` is 0. LOG_FREEZE's next state in cycle c is the
+value LOG_FREEZE holds during cycle c+1, which is the written bit 7 when a CTRL write takes effect
+in cycle c+1. While the hold is 1, LOG_EN is 0 as the logger sees it and as CTRL bit 3 reads::
+
+    hold(c)   = LOG_FREEZE_next(c) and STATUS9(c) and not test_mode
+    LOG_EN(c) = stored LOG_EN(c) and not hold(c)
+
+The logger writes the snapshot of a sampling cycle n only when LOG_EN(n) is 1, and a read of CTRL
+returns LOG_EN in bit 3. The stored LOG_EN bit is the value last written to CTRL bit 3, and the
+hold does not change it. A CTRL write that sets LOG_EN during the hold therefore stores 1, but
+logging stays stopped, because the hold wins. A read-modify-write of CTRL during the hold reads
+bit 3 as 0 and so stores 0. "Where requests meet" gives the cycles of a CTRL write that meets the
+hold.
+
+The live loss alarm (history entry bit 102) sets STATUS bit 9 for the cycle that follows every
+cycle in which it is 1, and this wins over a clear that takes effect in the same cycle. Let the
+live alarm rise during cycle a, with STATUS bit 9 at 0 during cycle a, LOG_FREEZE at 1 and not
+written to 0, and the stored LOG_EN at 1. Then STATUS bit 9 is 1 from cycle a+1 on, and LOG_EN as
+the logger sees it and as CTRL bit 3 reads is 0 from cycle a+1 until the hold ends. The last entry
+written is the snapshot of the last sampling cycle n <= a, and its bit 102 is 1 exactly when
+n = a. No entry is written for a sampling cycle after a while the hold lasts, and LOG_PTR stands
+one past that last entry.
+
+The hold ends when STATUS bit 9 is cleared or LOG_FREEZE is written to 0. A write of 1 to STATUS
+bit 9 that takes effect in cycle w ends the hold from cycle w, provided the live alarm is 0 during
+cycle w-1, since otherwise the bit stays set. A CTRL write that clears LOG_FREEZE and takes effect
+in cycle w ends it from cycle w-1. CTRL bit 3 then reads the stored bit again, and if that is 1,
+logging resumes at once with the next sampling cycle, written to entry LOG_PTR.
+
+The datapath reset clears the live alarm but not STATUS bit 9, so DP_RST neither stops nor
+restarts the logger. After the datapath reset LOG_PTR is 0, and logging runs only if the hold is
+0 and the stored LOG_EN is 1. ``rst_n`` clears LOG_FREEZE, LOG_EN and STATUS bit 9.
+
+The valid entries of a frozen ring run back from entry LOG_PTR - 1 (modulo 1024). The ring may not
+have wrapped since the last datapath reset, self-test or ``rst_n``, so the host walks back from
+LOG_PTR - 1 and stops at the first entry whose timestamp is not the newer entry's timestamp minus
+the snapshot interval (LOG_DIV, or 16 where LOG_DIV is below 16), modulo 2^32, or after 1,024
+entries. A pause of logging (a hold that ended, or LOG_EN cleared and set again) also breaks the
+step, so the walk stops at the pause.
+
+In test mode (``test_mode`` at 1) LOG_FREEZE reads 0 and the hold is 0, so every register and the
+logger behave as in release 1.0.
+
 Where requests meet
 -------------------
 
@@ -540,6 +599,13 @@ Where requests meet
   of that write take effect.
 - The datapath reset and the host: the register file and the host windows stay out of the
   datapath reset, so the host loads tables and buffers while DP_RST is 1.
+- CTRL write against the hold (revision B): for a CTRL write that takes effect in cycle w, the
+  hold of cycle w-1 already uses the written LOG_FREEZE, while LOG_EN is still the old stored
+  value. From cycle w on, both are the written values. A write that sets LOG_FREEZE while STATUS
+  bit 9 is 1 therefore stops logging from cycle w-1, and a sampling cycle equal to w-1 is not
+  written. A write that clears LOG_FREEZE ends the hold from cycle w-1, with the old stored LOG_EN
+  during cycle w-1 and the written one from cycle w. A write that sets LOG_EN together with
+  LOG_FREEZE while STATUS bit 9 is 1 stores LOG_EN as 1, and logging stays stopped.
 
 Resets
 ------
