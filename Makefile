@@ -2,15 +2,23 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# Revision B's patched copy, named before the includes, whose rules depend on it.
+ECO_SRC := build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+
 include tools/flow.mk
 -include tools/checks.mk
 -include tools/layout_checks.mk
 -include tools/handoff.mk
 -include tools/fill_timing.mk
+-include tools/eco.mk
+-include tools/eco_checks.mk
+-include eco/checks.mk
 
 SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
 
-.PHONY: vectors vectors-check bench picture check-signal-layers drc-extra ci clean python-packages
+.PHONY: vectors vectors-check bench bench-revb picture check-signal-layers drc-extra ci clean python-packages
 
 # PYTHON PACKAGES
 # The checks read with NumPy; the spare map and the hand-off's IR maps are drawn with matplotlib.
@@ -34,9 +42,27 @@ vectors-check:
 	python3 model/gen_cases.py --out build/vectors
 	diff -r -q tests/cases build/vectors --exclude README.rst
 
+# REVISION B SOURCES
+# Revision B is release 1.0 with the patches in eco/, applied to a copy so that the release's own
+# files stay as they are. The copy's design description names the copied files.
+.PHONY: eco-src
+eco-src: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(ECO_PATCHES) $(wildcard rtl/* tb/* model/* tests/cases/*/*) scripts/eco_design.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --copy $(ECO_SRC)
+
 # FUNCTION
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# The same checks on revision B's patched copy. CI leaves out its coverage and mutants, which took
+# another quarter of an hour beside the release's (.ci/run); make signoff runs them.
+BENCH_REVB_CHECKS ?= lock,design,bench,coverage,mutants
+bench-revb: eco-src
+	signoff run signoff/jaufen_ifm_eco1.toml --only $(BENCH_REVB_CHECKS) --out build/signoff_bench_revb
 
 # SIGNAL LAYERS OF THE ROUTED DESIGN
 SIGNAL_LAYERS_DEF ?= $(FINAL_DIR)/6_final.def

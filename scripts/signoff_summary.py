@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--signoff-log", help="the command's output")
     parser.add_argument("--report", required=True, help="report.json of the command's run")
+    parser.add_argument("--level", default="", help="name printed ahead of the verdict")
     args = parser.parse_args()
 
     pending = pending_keys(args.pending)
@@ -150,7 +151,8 @@ def main():
         print(f"FAULT: {args.pending} lists {name}, which passes: remove the row")
     for row in rows:
         print(row)
-    print(verdict)
+    own = "own checks pass" if not failed and not stale else f"own checks failing: {' '.join(failed + stale)}"
+    print(f"{args.level + ': ' if args.level else ''}{verdict}; {own}")
     return 0 if command_good and not failed and not stale else 1
 
 

@@ -15,6 +15,9 @@ REACH = 250.0
 FLOP_MASTERS = r"^sg13g2_(s?df|dl[hl])"
 
 
+OUTPUT_PINS = {"Y", "X", "Q", "Q_N"}
+
+
 def find_clusters(spares, pattern, join):
     """Clusters by the pattern's first group, or else by chains of cells at most join um apart."""
     if pattern.groups:
@@ -49,7 +52,7 @@ def distances(points, sites):
     return nearest
 
 
-def draw_png(path, layout, macros, clusters, grid_x, grid_y, field, worst):
+def draw_png(path, layout, macros, clusters, grid_x, grid_y, field, worst, used=()):
     import matplotlib
     matplotlib.use("Agg")
     from matplotlib import pyplot
@@ -73,6 +76,10 @@ def draw_png(path, layout, macros, clusters, grid_x, grid_y, field, worst):
         centre = numpy.mean([member.centre for member in members], axis=0)
         axes.add_patch(Circle(centre, REACH, fill=False, edgecolor="#2a8a2a", linewidth=0.5, alpha=0.6, zorder=3))
         axes.plot(*centre, marker="s", markersize=4, color="#0a5a0a", zorder=4)
+    if used:
+        axes.scatter([c.centre[0] for c in used], [c.centre[1] for c in used], marker="^", s=30, color="#d06000",
+                     zorder=6, label=f"used by a change ({len(used)})")
+        axes.legend(loc="upper right")
     distance, point, site = worst
     axes.plot([point[0], site[0]], [point[1], site[1]], color="#c00000", linewidth=1, zorder=5)
     axes.plot(*point, marker="x", color="#c00000", zorder=5)
@@ -125,6 +132,22 @@ def draw_svg(path, layout, macros, clusters, points, field, step, worst):
         out.write("\n".join(lines) + "\n")
 
 
+def used_spares(path, names):
+    """Spares whose output pin is on a net in the DEF's NETS section."""
+    used = set()
+    in_nets = False
+    for line in open(path):
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            break
+        elif in_nets:
+            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", line):
+                if instance in names and pin in OUTPUT_PINS:
+                    used.add(instance)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare-cell share, clusters and reach over the core of a DEF.")
     layout_def.add_arguments(parser)
@@ -134,6 +157,8 @@ def main():
                         help="without a group, cells this close (um) form one cluster")
     parser.add_argument("--step", type=float, default=10.0, help="grid of core points, in um")
     parser.add_argument("--map", help="picture of the die: PNG where matplotlib is installed, else SVG")
+    parser.add_argument("--unused-only", action="store_true",
+                        help="count only spares whose output drives no net; the others are used by a change")
     args = parser.parse_args()
     layout = layout_def.load(args)
     pattern = re.compile(args.pattern)
@@ -142,6 +167,12 @@ def main():
     # SHARE OF INSTANCES
     instances = [c for c in layout.components.values() if not layout_def.is_physical(c.master, args.decap)]
     spares = [c for c in instances if pattern.fullmatch(c.name)]
+    used_cells = []
+    if args.unused_only:
+        used = used_spares(args.def_path, {c.name for c in spares})
+        print(f"used spares: {len(used)} ({', '.join(sorted(used))})")
+        used_cells = [c for c in spares if c.name in used and c.x is not None]
+        spares = [c for c in spares if c.name not in used]
     flops = {c.name for c in spares if re.search(FLOP_MASTERS, c.master.name)}
     share = 100 * len(spares) / len(instances) if instances else 0.0
     print(f"instances: {len(instances)} without fill, decap and the pad ring's physical cells")
@@ -199,7 +230,7 @@ def main():
             stem = os.path.splitext(args.map)[0]
             if importlib.util.find_spec("matplotlib"):
                 draw_png(stem + ".png", layout, macros, clusters, grid_x, grid_y,
-                         field.reshape(mesh_x.shape), worst)
+                         field.reshape(mesh_x.shape), worst, used_cells)
                 print(f"map: {stem}.png")
             else:
                 draw_svg(stem + ".svg", layout, macros, clusters, points, field, args.step, worst)
