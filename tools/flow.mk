@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FL
   WORK_HOME=$(FLOW_MK_ROOT)/$(FLOW_WORK) FLOORPLAN_OUT=$(FLOW_MK_ROOT)/$(FLOORPLAN_OUT) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_MK_ROOT)/$(NETLIST) NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place cts route eco finish signoff signoff-summary equiv early check-floorplan
+.PHONY: synth floorplan place cts route eco finish signoff signoff-release signoff-summary equiv early check-floorplan
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -179,7 +179,7 @@ OWN_CHECK_INPUTS := LAYOUT_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FINAL_DEF) SIGNAL_LA
   IR_REPORT=$(SIGNOFF_DIR)/report.json FILL_TIMING_REPORT=$(SIGNOFF_DIR)/report.json POWER_RUN=$(SIGNOFF_DIR) \
   CHECKS_DIR=$(OWN_CHECKS_DIR) LAYOUT_CHECKS_DIR=$(OWN_CHECKS_DIR) FILL_TIMING_DIR=$(OWN_CHECKS_DIR)/fill_timing
 
-signoff: $(if $(SIGNOFF_REUSE),,$(FINAL_GDS))
+signoff-release: $(if $(SIGNOFF_REUSE),,$(FINAL_GDS))
 	mkdir -p $(OWN_CHECKS_DIR) && rm -f $(OWN_CHECKS_DIR)/*.log $(OWN_CHECKS_DIR)/*.exit
 	$(if $(SIGNOFF_REUSE),,signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_LOG))
 	@for check in $(OWN_CHECKS); do \
@@ -192,7 +192,8 @@ signoff: $(if $(SIGNOFF_REUSE),,$(FINAL_GDS))
 
 signoff-summary:
 	python3 scripts/signoff_summary.py --logs $(OWN_CHECKS_DIR) --checks $(OWN_CHECKS) --pending $(SIGNOFF_PENDING) \
-	  --signoff-log $(SIGNOFF_LOG) --report $(SIGNOFF_DIR)/report.json
+	  --signoff-log $(SIGNOFF_LOG) --report $(SIGNOFF_DIR)/report.json --level jaufen_ifm \
+	  | tee $(OWN_CHECKS_DIR)/summary.txt
 
 # EQUIVALENCE: RTL against the synthesized netlist, then that against the placed one, scan enable low
 # eqcheck refuses a path through a link and inputs in its working folder, so each proof runs in a
@@ -221,7 +222,14 @@ equiv: $(PLACED_DEF)
 	  echo "hints: ['in/stages']"; } > $(EQ_DIR)/rtl_synth/job.yaml
 	{ echo "input_paths: ['in/synth.v', 'in/placed.v']"; $(EQ_COMMON); echo "mode: settled"; } \
 	  > $(EQ_DIR)/synth_placed/job.yaml
-	cd $$(realpath $(EQ_DIR)/rtl_synth) && eqcheck --config job.yaml
+	@# The first proof's search time varies from run to run on the same inputs: under 2 minutes in
+	@# three runs, and over 30 in one (run 016). A search that ends without an answer (exit 2) is
+	@# started once more; a difference (exit 1) or a refused input fails at once, and only a proof passes.
+	cd $$(realpath $(EQ_DIR)/rtl_synth) && for attempt in 1 2; do \
+	  eqcheck --config job.yaml; status=$$?; \
+	  test $$status -ne 2 && exit $$status; \
+	  echo "equiv: search $$attempt of 2 ended without an answer (exit 2)"; \
+	done; exit 2
 	cd $$(realpath $(EQ_DIR)/synth_placed) && eqcheck --config job.yaml
 
 # SIGN-OFF BEFORE ROUTING

@@ -27,9 +27,27 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_WORK)/6_final.odb
   HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/jaufen_ifm_func_views.sdc $(LAYPNR) -exit -no_init -threads $(THREADS) \
   flow/handoff_views.tcl
 
-.PHONY: handoff
+HANDOFF_SPARE_ARGS ?=
+HANDOFF_MAP_ARGS ?=
 
+.PHONY: handoff handoff-release handoff-eco handoff-level
+
+# Release 1.0's views in build/handoff, revision B's beside them in build/handoff_revb, with the
+# spares that the change used marked in its spare list and map.
 handoff:
+	$(MAKE) --no-print-directory handoff-release
+	$(MAKE) --no-print-directory handoff-eco
+
+handoff-release:
+	$(MAKE) --no-print-directory handoff-level
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff-level RESULTS=$(ECO_RESULTS) FINAL_DIR=$(ECO_FINAL_DIR) \
+	  FINAL_GDS=$(ECO_FINAL_GDS) HANDOFF_DIR=build/handoff_revb HANDOFF_WORK=build/handoff_work_revb \
+	  HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) HANDOFF_TIMING=$(ECO_OWN_CHECKS_DIR)/fill_timing \
+	  HANDOFF_SPARE_ARGS=--mark-used HANDOFF_MAP_ARGS=--unused-only
+
+handoff-level:
 	@test -s $(RESULTS)/6_final.odb || { echo "FAIL handoff: no routed database $(RESULTS)/6_final.odb"; exit 1; }
 	@test -s $(FINAL_GDS) || { echo "FAIL handoff: no final GDS $(FINAL_GDS)"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -54,9 +72,9 @@ handoff:
 	  --sdc $(HANDOFF_DIR)/jaufen_ifm_func.sdc --limits $(HANDOFF_LIMITS) --out $(HANDOFF_DIR)/jaufen_ifm_pins.csv \
 	  || echo "pin list (scripts/pin_list.py)" >> $(HANDOFF_FAILED)
 	python3 scripts/spare_list.py --def $(HANDOFF_WORK)/6_final.def --lef $(HANDOFF_LEFS) --pattern '$(HANDOFF_SPARES)' \
-	  --out $(HANDOFF_DIR)/jaufen_ifm_spares.csv || echo "spare list" >> $(HANDOFF_FAILED)
+	  --out $(HANDOFF_DIR)/jaufen_ifm_spares.csv $(HANDOFF_SPARE_ARGS) || echo "spare list" >> $(HANDOFF_FAILED)
 	python3 scripts/spares.py --def $(HANDOFF_WORK)/6_final.def --lef $(HANDOFF_LEFS) --pattern '$(HANDOFF_SPARES)' \
-	  --map $(HANDOFF_DIR)/jaufen_ifm_spare_map.png || echo "spare map" >> $(HANDOFF_FAILED)
+	  --map $(HANDOFF_DIR)/jaufen_ifm_spare_map.png $(HANDOFF_MAP_ARGS) || echo "spare map" >> $(HANDOFF_FAILED)
 	@for report in $(HANDOFF_TIMING_REPORTS); do \
 	  if test -s $(HANDOFF_TIMING)/$$report; then cp $(HANDOFF_TIMING)/$$report $(HANDOFF_DIR)/reports/timing/; \
 	  else echo "FAIL handoff: no timing report $(HANDOFF_TIMING)/$$report"; fi; \

@@ -45,7 +45,7 @@ check-decap:
 check-spares:
 	@test -f "$(LAYOUT_DEF)" || { echo "FAIL spares: no layout DEF $(LAYOUT_DEF)"; exit 1; }
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
-	python3 scripts/spares.py $(LAYOUT_SCRIPT_ARGS) --pattern '$(SPARE_PATTERN)' --map $(SPARE_MAP)
+	python3 scripts/spares.py $(LAYOUT_SCRIPT_ARGS) --pattern '$(SPARE_PATTERN)' --map $(SPARE_MAP) $(SPARE_ARGS)
 
 # IR DROP AT 1.25 TIMES THE WORKLOAD
 check-ir:
