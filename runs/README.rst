@@ -179,12 +179,42 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      -
 
-``signoff.csv`` holds the main figures of run 014a (equal to those of runs 012 and 013), written by ``signoff run --record``; sign-off's
+   * - 015 revision B: metal-only change, first sign-off
+     - 6120181 (lost; content in d0f2e71)
+     - revision B to filled GDS, ``signoff run --record``; bench failed on release 1.0's ``spi`` run (CTRL bit 7)
+     - +0.201 (sign-off); +0.029 (flow, with the fill)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 753,787
+   * - 016a both levels from a clean checkout: release 1.0
+     - 53d28bb (lost; content in 373ebd8)
+     - ``make signoff --record``: release 1.0 OPEN (routing); revision B's layout built, its synthesis stopped (Makefile fault)
+     - +0.201 (sign-off); +0.029 (flow, with the fill)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 753,787
+   * - 016b revision B on 016a's build
+     - e953663 (lost; content in 373ebd8)
+     - ``make signoff-eco --record``: OPEN (routing, equiv, nets_rerouted)
+     - +0.201 (sign-off); +0.029 (flow, with the fill)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 753,787
+
+``signoff.csv`` holds the main figures of release 1.0 from run 016a (equal to those of runs 012 to 014a) and of revision B
+(``jaufen_ifm_eco1``) from run 016b, written by ``signoff run --record``; sign-off's
 ``record`` check compares later runs with it.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks
 on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
 ``009_eco_with_wires.rst``, ``010_final_signoff.rst``, ``011_filled_timing.rst``,
-``012_release.rst``, ``013_release_repeat.rst`` and ``014_new_machine_and_extra_rules.rst``. The flow keeps every run's logs under
+``012_release.rst``, ``013_release_repeat.rst``, ``014_new_machine_and_extra_rules.rst``,
+``015_revision_b_eco.rst`` and ``016_both_levels.rst``. The flow keeps every run's logs under
 ``build/``, which is not committed.

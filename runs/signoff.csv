@@ -15,3 +15,19 @@ jaufen_ifm,setup_slack_ns,0.201126
 jaufen_ifm,synth_cells,39572
 jaufen_ifm,timed_endpoints,54675
 jaufen_ifm,wire_length_um,2.68292e+06
+jaufen_ifm_eco1,bench_cycles,308071
+jaufen_ifm_eco1,bench_rx_samples_per_kcycle,1000
+jaufen_ifm_eco1,bench_tx_samples_per_kcycle,1000
+jaufen_ifm_eco1,cell_area_um2,753787
+jaufen_ifm_eco1,core_area_um2,3.60324e+06
+jaufen_ifm_eco1,die_area_um2,6.89062e+06
+jaufen_ifm_eco1,excepted_endpoints,2288
+jaufen_ifm_eco1,exceptions,21
+jaufen_ifm_eco1,hold_slack_ns,0.052212
+jaufen_ifm_eco1,max_delays_ns,10
+jaufen_ifm_eco1,period_ns,10
+jaufen_ifm_eco1,power_mw,54.4302
+jaufen_ifm_eco1,setup_slack_ns,0.201126
+jaufen_ifm_eco1,synth_cells,39631
+jaufen_ifm_eco1,timed_endpoints,54681
+jaufen_ifm_eco1,wire_length_um,2.68503e+06

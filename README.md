@@ -8,7 +8,8 @@ measure cable loss and tilt, the tilt selects coefficients for a slope equalizer
 the AGC, and an on-off keyed telemetry carrier from a UART is added to the modem's transmit
 samples before the DAC. Eight SRAMs hold the snapshot history, the tilt tables and the telemetry
 frames, and a memory self-test runs through their BIST ports. The chip is one flat level with an
-84-pad ring.
+84-pad ring. Revision B adds LOG_FREEZE, which stops the history logger on the loss alarm, as a
+metal-only change on release 1.0's spare cells.
 
 <img src="doc/images/layout_routed.png" alt="Routed layout of run 012" width="450">
 
@@ -34,13 +35,65 @@ one is open on its row in `signoff/pending`:
 
 | Pending row | Figure | Cause |
 |---|---|---|
-| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008 and 010 to 014 with the same result. |
+| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010 to 014 and 016a with the same result. |
 
-No own check misses its target, so `signoff/pending` holds no other row.
+No own check misses its target, so `signoff/pending` holds no other row for release 1.0.
+
+## Revision B and release 1.1
+
+Revision B adds CTRL bit 7, LOG_FREEZE: while it is 1 and the sticky loss alarm (STATUS bit 9) is
+set, LOG_EN reads 0 and the logger stops, so the ring keeps the snapshots up to the alarm
+(`doc/interface.rst`, "Logging stop on the loss alarm"; review rows B1 to B11 in
+`doc/design_review.rst`). It is a metal-only change on the release 1.0 database: the RTL, model and
+testbench changes are patches in `eco/` that make applies to a copy, the change wires 12 cells of
+spare cluster 24 and routes 23 nets on Metal1 to Metal3 only, and it has its own sign-off
+configuration, `signoff/jaufen_ifm_eco1.toml`, with the same locked limits and a frozen table
+(`runs/015_revision_b_eco.rst`).
+
+<img src="doc/images/revb_spare_map.png" alt="Spare map of revision B" width="360">
+
+The spare map of revision B's hand-off (`make handoff-eco` in run 016b): the 77 clusters with their
+250 um reach, and the 12 spares of cluster 24 that the change uses, near the register file.
+
+Release 1.1 is release 1.0 with revision B, and **it is not declared yet.** The run that was to
+declare it, run 016 (`runs/016_both_levels.rst`), ran `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout: it signed off release 1.0 with run 014a's figures (016a) and built revision B's
+layout byte for byte as in run 015, then stopped at revision B's synthesis for a fault of the
+Makefile, which was then fixed. Revision B was signed off in the same build after the fix (016b,
+`make signoff-eco SIGNOFF_ARGS=--record`). That is two invocations at two commits, not one clean
+`make signoff` of both levels. Those commits were lost with their machine before they landed;
+their content is in commits 670e479 to 373ebd8. The next run is one clean `make signoff` at 373ebd8
+or later.
+
+**Revision B is not signed off either.** Run 016b ends `SIGNOFF OPEN`: 27 checks pass, and three
+are open on their rows in `signoff/pending`; all 13 own checks pass.
+
+| Pending row (revision B) | Figure | Cause |
+|---|---|---|
+| `jaufen_ifm_eco1:routing` (`tool:`) | 64 nets above Metal5 | The same bond pads as at release 1.0; `make check-signal-layers` passes on revision B's DEF. |
+| `jaufen_ifm_eco1:equiv:registers` (`tool:`) | 10 of 5,215 registers undecided | The pilot detector's product registers, whose multiplier the synthesis of the patched RTL built differently from release 1.0's; the command gives up on them at patience 2 and 6. `make eco-equiv` proves revision B's routed netlist equal to the synthesized patched RTL and stands in; the command's `rtl` check passes on the same netlist. |
+| `jaufen_ifm_eco1:goals:nets_rerouted` | 24 against 23 predicted | The change's list and the command's own start and final DEF and netlists differ in exactly 23 nets; the 24th that the command counts is not identified. |
+
+### Revision B targets
+
+Figures from run 016b unless a row names another source; run 015 gave the same layout and figures.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `goals`, `frozen` |
+| Placement, base layers, ports, pins, pin order, outline, clock tree | those of release 1.0 | unchanged | sign-off `frozen` |
+| Masks | Metal1 to Metal3 with Via1 and Via2; every other drawn layer unchanged | Metal1, Via1, Metal2, Via2, Metal3 changed (8 of the 57 layer and datatype pairs, fill included); the other 49 equal shape for shape | sign-off `frozen`, `make check-layers` |
+| Nets rerouted | at most the 23 that the change predicts | 24 by the command (pending row above) | sign-off `goals` |
+| Start | release 1.0's final DEF and GDS | DEF md5 and all 57 GDS layer checksums match `eco/release_1.0.sums` | `make check-start` |
+| Unused spares | at least 1.5% of instances, no core point over 250 um | 1,066 (2.23%), farthest point 227.4 um; 12 used | `make check-spares` on revision B |
+| Test-mode capture | every scan flop as in release 1.0 | 5,206 flops equal in 8 seeds, LOG_FREEZE and the loss alarm set, a CTRL read loading | `make check-capture` |
+| Equivalence | routed netlist equal to the synthesized patched RTL | equal (settled mode, scan_en at 0) | `make eco-equiv` |
+| Untested faults | stated | 42 stuck-at faults on the hold path and the new flop's read-back, by the plan's rule (no ATPG run) | `runs/015_revision_b_eco.rst` |
+| Every release 1.0 target | as in the table below | met with release 1.0's figures: setup +0.201 ns, hold +0.052 ns, +0.029 and +0.071 ns with the fill, 54.43 mW, IR 0.242% and 0.219% at 1.25x, clock insertion 2.653 to 3.014 ns and skew 0.362 ns, decap 6.45%, DRC, LVS and antenna clean; 39,631 cells from the patched RTL; bench 12 entries (release 1.0's eight, and four that hold revision B's six runs), coverage 98.90% lines and 97.20% branches, mutants 28 of 30 and 20 of 20 | sign-off and own checks on revision B |
 
 ## Targets and results
 
-Figures from run 014a unless a row names another source; runs 012 and 013 gave the same ones.
+Figures from run 014a unless a row names another source; runs 012, 013 and 016a gave the same ones.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -86,10 +139,14 @@ Closed:
 - Hand-off views (`make handoff`, below) and their excerpts in `doc/handoff_excerpts`.
 - The kit's extra design rules on the final GDS (run 014b, `make drc-extra`): 863 rules, no
   marker, so nothing needed a fix.
+- Revision B: specification, review rows, RTL, model and testbench patches, the metal-only change
+  on the release database, its sign-off configuration and own checks (start checksums, layer
+  comparison, capture simulation, equivalence proof, each seen to fail on a bad input), its bench
+  in CI, and its hand-off views.
 
 Open:
 
-- Sign-off `routing`, the pending row above.
+- Sign-off `routing` at both levels, and revision B's `equiv` and `nets_rerouted` rows, above.
 - The cell count is 39,572 against about 32,000, with the canceller at its minimum of six taps;
   the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
   was cut or added to move it.
@@ -106,6 +163,20 @@ Open:
   verification notes give for each why no port or register can show it.
 - The current-density check judges metal that no shape of the layout holds (via-stack landings,
   pad metal) at the layer's minimum width.
+- The equivalence proof of the RTL against the synthesized netlist takes from run to run on the
+  same inputs anything from 1 minute to over 30 (run 016): in one CI run it spent its whole budget
+  and ended INCONCLUSIVE. `make equiv` now searches once more after a search without an answer, so
+  that CI may take up to an hour longer; the cause of the spread is not known.
+- Revision B's bench: LOG_FREEZE reading 0 in test mode cannot be seen at the pins, since the host
+  interface does not work in test mode (the capture simulation shows it at gate level); the
+  test-mode phase switches `test_mode` in mid-run, which the interface note takes as static; the
+  first cycle of the hold is pinned at the logger, while CTRL reads show it only within the read's
+  window; the alarms come from writing the threshold register with idle inputs, not from a pilot
+  drop; a STATUS clear in the same cycle as a single alarm event is not tested.
+- Revision B: the scratch route takes a branch's join from the old pin nearest to the new one, and
+  LOG_EN's nearest pin (`_56755_/A2`) is left out by name after its landing broke a spacing rule
+  (run 015); a change to other nets may meet the same at other pins. No ATPG was run on the change,
+  so its untested-fault count is by rule, not by fault simulation.
 
 ## Hand-off views
 
@@ -116,7 +187,9 @@ SPEF's capacitance scaled as sign-off scales it); one flattened SDC per mode; th
 84 pads; the spare-cell list and map; the IR reports and voltage maps of each rail; the timing
 reports of the filled database; and a manifest with each view's size, checksum, run and commit.
 None of them is committed; excerpts are in `doc/handoff_excerpts`, and `doc/integration.rst`
-describes their use.
+describes their use. The same views of revision B go to `build/handoff_revb`, from its own
+database, sign-off run and filled-database timing, with the 12 spares that it used marked in its
+spare list and map.
 
 ## Layout of the repository
 
@@ -128,10 +201,11 @@ describes their use.
 | `model/` | the bit-exact Python model and the generator of the testbench cases |
 | `tests/cases/` | generated bit-exact cases (stimulus and expected outputs) |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |
-| `flow/` | floorplan, pad ring, power grid, scan, clock tree, routing and finishing scripts and settings |
-| `scripts/` | the project's own checks (floorplan rules, reset from X, scan shift, clock insertion, utilization, decap, spares, IR margin, current density, filled-database timing), the summary of `make signoff` and the hand-off reports |
+| `flow/` | floorplan, pad ring, power grid, scan, clock tree, routing and finishing scripts and settings, and revision B's spare connection, scratch route and database steps (`eco_revb_*.tcl`) |
+| `scripts/` | the project's own checks (floorplan rules, reset from X, scan shift, clock insertion, utilization, decap, spares, IR margin, current density, filled-database timing), revision B's wire splice and fill (`eco_wires.py`, `eco_fill.py`) and its checks (start checksums, layer comparison, capture simulation), the summary of `make signoff` and the hand-off reports |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | the plan (specification, floorplan, clocking, budgets), the interface, the design review, the integration notes and the hand-off excerpts |
+| `eco/` | revision B's patches to the RTL, model and testbench, release 1.0's layout checksums, and the make rules of its start and layer checks |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and the step each one runs |
 
@@ -144,19 +218,26 @@ The test command, which CI runs, is:
 It needs the installed sign-off command (`signoff`), the synthesis, layout, simulation and
 equivalence tools listed in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
 SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy. It regenerates the bit-exact cases and
-compares them with the committed ones, runs the sign-off command's lock, design and bench checks,
-synthesizes and places the chip, runs the reset and scan simulations, proves the placed netlist
-equal to the RTL, runs the sign-off command's early checks on the placed DEF, and holds the
-placed design to the floorplan and scan rules. It prints `N passed, N failed` at the end; on a
-clean clone at commit 027de95 it took 18 minutes, beside the extra-rules run.
+compares them with the committed ones, runs the sign-off command's lock, design and bench checks on
+release 1.0 and revision B's bench runs on its patched copy, synthesizes and places the chip, runs
+the reset and scan simulations, proves the placed netlist equal to the RTL, runs the sign-off
+command's early checks on the placed DEF, and holds the placed design to the floorplan and scan
+rules. It prints `N passed, N failed` at the end; on a clean clone at commit e953663 it printed 9
+passed, 0 failed in 18 minutes, with revision B's bench runs taking 7 of them.
 
-`make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage
-saves a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds
-the level to the filled GDS, runs the sign-off command into `build/signoff_full` (add
-`SIGNOFF_ARGS=--record` to record its figures in `runs/signoff.csv`), then every own check into
-`build/signoff_checks`, and ends with one line per check and the command's verdict; it fails on
-any failed check that `signoff/pending` does not list. On 8 threads run 014a took 8 minutes to the
-GDS, 76 in the sign-off command and 2 in the own checks. `make handoff` follows it. Both first run
-`make python-packages`, which installs NumPy and matplotlib from PyPI where they are missing. `make
-drc-extra` runs the design-rule check alone with the kit's extra rules, which the other runs leave
-out at this size; on 8 cores it took 2 h 52 min in run 014b. `tools/README.rst` names the tools that each step runs, with their versions.
+`make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage saves
+a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds both
+levels and signs off each: release 1.0 to its filled GDS, the sign-off command into
+`build/signoff_full` and every own check into `build/signoff_checks`; then revision B (`make
+eco-layout`, `make eco-synth`), the command on `signoff/jaufen_ifm_eco1.toml` into
+`build/signoff_eco1` and its own checks into `build/signoff_checks_eco1`. Add
+`SIGNOFF_ARGS=--record` to record the figures in `runs/signoff.csv`. It ends with one line per check
+and one verdict line per level, and fails on any failed check that `signoff/pending` does not list.
+Run 016 took 8 minutes to release 1.0's GDS, 76 in its command and 1 in its own checks, and 2
+minutes for revision B's layout; revision B's command and own checks took 60 minutes in 016b. `make
+handoff` follows it, for both levels. Both first run `make python-packages`, which installs NumPy
+and matplotlib from PyPI where they are missing. `make drc-extra` runs the design-rule check alone
+with the kit's extra rules, which the other runs leave out at this size; on 8 cores it took 2 h 52
+min in run 014b. `make bench-revb` runs revision B's bench, coverage and mutants alone; CI runs its
+bench runs without the coverage and mutants, which took another quarter of an hour on a loaded
+machine. `tools/README.rst` names the tools that each step runs, with their versions.
