@@ -81,3 +81,43 @@ check-layers-bad:
 	else status=1; cat $$log; echo "the comparison failed, but not on Metal4 alone"; fi; \
 	if test $$status = 0; then echo "PASS layers-bad: the start matches itself, and the moved Metal4 wire fails"; \
 	else echo "FAIL layers-bad"; fi; exit $$status
+
+# NETS REROUTED BY THE ECO
+# The nets whose wires or pins differ between the release's final DEF and revision B's must be
+# exactly the change's list, and no more than the goal that its configuration sets from the record.
+REROUTED_START ?= $(RELEASE_DEF)
+REROUTED_FINAL ?= $(ECO_FINAL_DEF)
+REROUTED_CHANGES ?= $(ECO_LAYOUT_DIR)/changed.txt
+REROUTED_MAX := $(shell awk '/figure = "nets_rerouted"/ { goal = 1 } goal && /^max/ { print $$3; exit }' signoff/jaufen_ifm_eco1.toml)
+
+.PHONY: check-rerouted check-rerouted-bad
+
+check-rerouted:
+	@test -n "$(REROUTED_MAX)" || { echo "FAIL rerouted_nets: no nets_rerouted goal in signoff/jaufen_ifm_eco1.toml"; exit 1; }
+	python3 scripts/rerouted_nets.py --start $(REROUTED_START) --final $(REROUTED_FINAL) \
+	  --changes $(REROUTED_CHANGES) --max $(REROUTED_MAX)
+
+# A copy of revision B's DEF with one wire of an unlisted net moved by 1 nm must fail on that net
+# alone, and a copy cut inside its NETS section must fail as unreadable.
+REROUTED_BAD := $(ECO_CHECKS_DIR)/rerouted_bad
+
+check-rerouted-bad:
+	rm -rf $(REROUTED_BAD) && mkdir -p $(REROUTED_BAD)
+	python3 scripts/eco_def_doctor.py $(REROUTED_FINAL) --changes $(REROUTED_CHANGES) \
+	  --moved $(REROUTED_BAD)/moved_wire.def --cut $(REROUTED_BAD)/cut.def > $(REROUTED_BAD)/doctor.txt
+	@status=0; net=$$(sed -n 's/^moved a wire of //p' $(REROUTED_BAD)/doctor.txt); \
+	log=$(REROUTED_BAD)/moved_wire.log; \
+	if python3 scripts/rerouted_nets.py --start $(REROUTED_START) --final $(REROUTED_BAD)/moved_wire.def \
+	    --changes $(REROUTED_CHANGES) --max $(REROUTED_MAX) > $$log 2>&1; then \
+	  status=1; echo "NOT CAUGHT: the check passes a moved wire of $$net"; \
+	elif test "$$(grep -c '^FAULT' $$log)" = 2 && grep -qxF "FAULT: net $$net differs and the change does not list it" $$log; then \
+	  grep '^FAULT' $$log; \
+	else status=1; cat $$log; echo "the check failed, but not on the moved wire of $$net alone"; fi; \
+	log=$(REROUTED_BAD)/cut.log; \
+	if python3 scripts/rerouted_nets.py --start $(REROUTED_START) --final $(REROUTED_BAD)/cut.def \
+	    --changes $(REROUTED_CHANGES) --max $(REROUTED_MAX) > $$log 2>&1; then \
+	  status=1; echo "NOT CAUGHT: the check passes a DEF cut inside its nets"; \
+	elif grep -q "^FAIL rerouted_nets: .*cut.def: no 'END NETS'" $$log; then cat $$log; \
+	else status=1; cat $$log; echo "the check failed on the cut DEF for another reason"; fi; \
+	if test $$status = 0; then echo "PASS rerouted-bad: the moved wire and the cut DEF fail"; \
+	else echo "FAIL rerouted-bad"; fi; exit $$status

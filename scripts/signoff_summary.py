@@ -34,6 +34,7 @@ CHECKS = {
                    "{chains}, shifted"),
     "check-floorplan": (r"^check_floorplan: (\d+) faults", [r"^utilization: (?P<synth>\S+)%"],
                         "{faults} faults, synthesis at {synth}%"),
+    "check-rerouted": (r"^rerouted_nets: (\d+) faults", [r"^nets rerouted: (?P<text>.*)"], "{text}"),
 }
 IR_RAIL = re.compile(r"^(\S+)\s+\S+% +\S+ mV +(\S+)% ")
 
