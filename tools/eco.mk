@@ -92,7 +92,7 @@ ECO_SIGNOFF_CONFIG := signoff/jaufen_ifm_eco1.toml
 ECO_SIGNOFF_DIR := build/signoff_eco1
 ECO_SIGNOFF_LOG := $(ECO_FLOW_WORK)/signoff_eco1.log
 ECO_OWN_CHECKS_DIR ?= build/signoff_checks_eco1
-ECO_OWN_CHECKS := $(OWN_CHECKS) check-capture check-layers
+ECO_OWN_CHECKS := $(OWN_CHECKS) check-capture check-layers check-rerouted
 ECO_NEW_FLOPS = $(shell sed -n 's|^eco connect \(spare_[0-9]*_flop_[0-9]*\)/D .*|\1|p' $(ECO_LAYOUT_DIR)/connect.log)
 ECO_OWN_CHECK_INPUTS = LAYOUT_DEF=$(ECO_FINAL_DEF) FLOORPLAN_DEF=$(ECO_FINAL_DEF) SIGNAL_LAYERS_DEF=$(ECO_FINAL_DEF) \
   UTILIZATION_NETLIST=$(ECO_NETLIST) RESET_X_NETLISTS="$(ECO_NETLIST) $(ECO_FINAL_NETLIST)" SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
