@@ -3,15 +3,7 @@
 # so that the router works only on the changed nets and moves nothing else. A net that gains pins
 # keeps its wires as fixed shapes of its own, and the router joins the new pins to its old pin
 # nearest to them. Only the changed nets' new wires leave this session.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/bondpad_70x70.lef
-foreach macro {1024x64 256x32 256x16} {
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${macro}_c2_bm_bist.lef
-}
+source [file join [file dirname [info script]] eco_read_views.tcl]
 read_def $::env(ECO_PREPARED_DEF)
 set block [ord::get_db_block]
 
