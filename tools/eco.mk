@@ -51,7 +51,7 @@ $(ECO_LAYOUT_DIR)/prepared.def: $(ECO_LAYOUT_DIR)/connected.def scripts/eco_wire
 	python3 scripts/eco_wires.py prepare --connected $< --changes $(ECO_LAYOUT_DIR)/changed.txt \
 	  --tech-lef $(ECO_TECH_LEF) --lef $(ECO_LEFS) --out $@ | tee $(ECO_LAYOUT_DIR)/prepare.log
 
-$(ECO_LAYOUT_DIR)/scratch_routed.def: $(ECO_LAYOUT_DIR)/prepared.def flow/eco_revb_route.tcl
+$(ECO_LAYOUT_DIR)/scratch_routed.def: $(ECO_LAYOUT_DIR)/prepared.def flow/eco_revb_route.tcl flow/eco_read_views.tcl
 	ECO_PREPARED_DEF=$< ECO_CHANGED=$(ECO_LAYOUT_DIR)/changed.txt ECO_SCRATCH_DRC=$(ECO_LAYOUT_DIR)/scratch_drc.rpt \
 	  ECO_SCRATCH_DEF=$@ $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/eco_revb_route.tcl \
 	  > $(ECO_LAYOUT_DIR)/route.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/route.log; exit 1; }
@@ -62,7 +62,7 @@ $(ECO_LAYOUT_DIR)/eco.def: $(ECO_LAYOUT_DIR)/scratch_routed.def scripts/eco_wire
 	  --changes $(ECO_LAYOUT_DIR)/changed.txt --tech-lef $(ECO_TECH_LEF) --new-shapes $(ECO_LAYOUT_DIR)/new_shapes.txt \
 	  --out $@ | tee $(ECO_LAYOUT_DIR)/splice.log
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_DIR)/eco.def flow/eco_revb_db.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT_DIR)/eco.def flow/eco_revb_db.tcl flow/eco_read_views.tcl
 	mkdir -p $(ECO_RESULTS)
 	ECO_SPLICED_DEF=$< ECO_CHECK_DRC=$(ECO_LAYOUT_DIR)/check_drc.rpt ECO_FILL_ODB=$@ \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/eco_revb_db.tcl > $(ECO_LAYOUT_DIR)/db.log 2>&1 \
