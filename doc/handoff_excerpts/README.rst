@@ -43,3 +43,33 @@ In run 012 itself the current-density check failed with 12,990 faults: its first
 not place the segments of the pad ring's supply bars and of the via stacks between rails and
 straps. ``current_density.txt`` is the fixed check (commit 95f7089) on the same run's currents,
 with 0 faults.
+
+Revision B
+----------
+
+``revb/`` holds the same kind of excerpts of revision B's hand-off, which ``make handoff`` writes
+into ``build/handoff_revb/``, taken from run 018 on commit 1d4f4e9. Its layout is
+``build/eco/final``, database sha256
+``ef3545624cec627f266ba68df4edcb2e270a21b20d01f5d63243944cab7cff39``; the hand-off wrote all 13
+views and every report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Excerpt of
+     - Made by
+   * - ``revb/spares_used.csv``
+     - the spare-cell list: the header and the 12 cells of cluster 24 that the change uses, of 1,078
+     - ``scripts/spare_list.py --mark-used``
+   * - ``revb/ir.txt``
+     - the IR report of revision B's sign-off run: drop per rail and the first feed points
+     - ``scripts/ir_map.py``
+   * - ``revb/timing_summary.txt``
+     - the filled-database timing of revision B by mode and corner, beside sign-off's
+     - ``make check-fill-timing`` (``scripts/fill_timing_summary.py``)
+   * - ``revb/manifest.txt``
+     - the manifest: its header and five of its lines
+     - ``scripts/manifest.py``
+
+The spare map of the same hand-off is ``doc/images/revb_spare_map.png``.

@@ -14,7 +14,7 @@ metal-only change on release 1.0's spare cells.
 <img src="doc/images/layout_routed.png" alt="Routed layout of run 012" width="450">
 
 The picture is the routed and filled layout of the release run 012 (`make picture` on the final
-DEF, which runs 013 and 014a rebuilt byte for byte): the pad ring, the four history banks in one
+DEF, which runs 013, 014a, 016a, 017 and 018 rebuilt byte for byte): the pad ring, the four history banks in one
 column in the east half, the tilt tables west of centre, the telemetry buffers in the south and
 the logic in the west half. The placement by unit is in `doc/plan.rst`.
 
@@ -28,14 +28,15 @@ need (027de95). Its figures come from run 014a (`runs/014_new_machine_and_extra_
 exit 0. Runs 012 (commit f8d8e25) and 013 (aa733e3) built the same layout byte for byte and gave
 the same figures; 012's current-density check failed for faults of the script, fixed in 95f7089
 (`runs/012_release.rst`). Run 014b ran the drc check with the kit's extra rules on the same layout:
-863 rules, no marker.
+863 rules, no marker. Runs 017 and 018, which built both levels from clean checkouts for release
+1.1, rebuilt release 1.0's layout byte for byte once more, with the same figures and verdict.
 
 **The design is not signed off.** The sign-off command ends `SIGNOFF OPEN`: 28 checks pass, and
 one is open on its row in `signoff/pending`:
 
 | Pending row | Figure | Cause |
 |---|---|---|
-| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010 to 014 and 016a with the same result. |
+| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010 to 014, 016a, 017 and 018 with the same result. |
 
 No own check misses its target, so `signoff/pending` holds no other row for release 1.0.
 
@@ -52,38 +53,42 @@ configuration, `signoff/jaufen_ifm_eco1.toml`, with the same locked limits and a
 
 <img src="doc/images/revb_spare_map.png" alt="Spare map of revision B" width="360">
 
-The spare map of revision B's hand-off (`make handoff-eco` in run 016b): the 77 clusters with their
+The spare map of revision B's hand-off (`make handoff` in run 018): the 77 clusters with their
 250 um reach, and the 12 spares of cluster 24 that the change uses, near the register file.
 
-Release 1.1 is release 1.0 with revision B, and **it is not declared yet.** The run that was to
-declare it, run 016 (`runs/016_both_levels.rst`), ran `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout: it signed off release 1.0 with run 014a's figures (016a) and built revision B's
-layout byte for byte as in run 015, then stopped at revision B's synthesis for a fault of the
-Makefile, which was then fixed. Revision B was signed off in the same build after the fix (016b,
-`make signoff-eco SIGNOFF_ARGS=--record`). That is two invocations at two commits, not one clean
-`make signoff` of both levels. Those commits were lost with their machine before they landed;
-their content is in commits 670e479 to 373ebd8. The next run is one clean `make signoff` at 373ebd8
-or later.
+Release 1.1 is release 1.0 with revision B. **It is declared from run 018**
+(`runs/017_release_1_1.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+1d4f4e9 with an empty `build/`, which built release 1.0 to its filled GDS and signed it off, then
+applied the change to that database, built revision B to its filled GDS and signed it off, with
+every own check of both levels, and ended with exit 0 and these two lines:
 
-**Revision B is not signed off either.** Run 016b ends `SIGNOFF OPEN`: 27 checks pass, and three
-are open on their rows in `signoff/pending`; all 13 own checks pass.
+    jaufen_ifm: SIGNOFF OPEN jaufen_ifm (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
+    jaufen_ifm_eco1: SIGNOFF OPEN jaufen_ifm_eco1 (not signed off): 27 passed; open: equiv, routing, goals; not applicable: rebuilt, levels, faults, record; own checks pass
+
+`make handoff` on that build wrote both levels' views (below). Run 017, the same from a clean
+checkout of 13388b0, gave the same layouts, figures and verdicts without the own check of the
+rerouted nets, which came after it. The commits since 1d4f4e9 change documents only.
+
+**Revision B is not signed off.** Its command ends `SIGNOFF OPEN`: 27 checks pass, and three are
+open on their rows in `signoff/pending`, each a `tool:` row with an own check in its place; all 14
+own checks pass. Each row was tried again in runs 017 and 018, with the same result.
 
 | Pending row (revision B) | Figure | Cause |
 |---|---|---|
 | `jaufen_ifm_eco1:routing` (`tool:`) | 64 nets above Metal5 | The same bond pads as at release 1.0; `make check-signal-layers` passes on revision B's DEF. |
 | `jaufen_ifm_eco1:equiv:registers` (`tool:`) | 10 of 5,215 registers undecided | The pilot detector's product registers, whose multiplier the synthesis of the patched RTL built differently from release 1.0's; the command gives up on them at patience 2 and 6. `make eco-equiv` proves revision B's routed netlist equal to the synthesized patched RTL and stands in; the command's `rtl` check passes on the same netlist. |
-| `jaufen_ifm_eco1:goals:nets_rerouted` | 24 against 23 predicted | The change's list and the command's own start and final DEF and netlists differ in exactly 23 nets; the 24th that the command counts is not identified. |
+| `jaufen_ifm_eco1:goals:nets_rerouted` (`tool:`) | 24 against 23 predicted | Exactly the change's 23 nets differ between the two final DEFs; the command's 24th is the metal fill, which belongs to no net: with release 1.0's fill put back in revision B's DEF it reads 23. `make check-rerouted` stands in and passes (23 nets, all on the change's list, no supply net changed). |
 
 ### Revision B targets
 
-Figures from run 016b unless a row names another source; run 015 gave the same layout and figures.
+Figures from run 018 unless a row names another source; runs 015, 016b and 017 gave the same layout and figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `goals`, `frozen` |
 | Placement, base layers, ports, pins, pin order, outline, clock tree | those of release 1.0 | unchanged | sign-off `frozen` |
 | Masks | Metal1 to Metal3 with Via1 and Via2; every other drawn layer unchanged | Metal1, Via1, Metal2, Via2, Metal3 changed (8 of the 57 layer and datatype pairs, fill included); the other 49 equal shape for shape | sign-off `frozen`, `make check-layers` |
-| Nets rerouted | at most the 23 that the change predicts | 24 by the command (pending row above) | sign-off `goals` |
+| Nets rerouted | at most the 23 that the change predicts | 23 nets, all on the change's list, no supply net; 24 by the command, which counts the fill (pending row above) | `make check-rerouted`, sign-off `goals` |
 | Start | release 1.0's final DEF and GDS | DEF md5 and all 57 GDS layer checksums match `eco/release_1.0.sums` | `make check-start` |
 | Unused spares | at least 1.5% of instances, no core point over 250 um | 1,066 (2.23%), farthest point 227.4 um; 12 used | `make check-spares` on revision B |
 | Test-mode capture | every scan flop as in release 1.0 | 5,206 flops equal in 8 seeds, LOG_FREEZE and the loss alarm set, a CTRL read loading | `make check-capture` |
@@ -141,12 +146,15 @@ Closed:
   marker, so nothing needed a fix.
 - Revision B: specification, review rows, RTL, model and testbench patches, the metal-only change
   on the release database, its sign-off configuration and own checks (start checksums, layer
-  comparison, capture simulation, equivalence proof, each seen to fail on a bad input), its bench
-  in CI, and its hand-off views.
+  comparison, capture simulation, equivalence proof, rerouted nets, each seen to fail on a bad
+  input), its bench in CI, and its hand-off views.
+- Release 1.1, declared from run 018: one clean `make signoff` that rebuilt and signed off both
+  levels, with every own check, and `make handoff` on its build.
 
 Open:
 
-- Sign-off `routing` at both levels, and revision B's `equiv` and `nets_rerouted` rows, above.
+- Sign-off `routing` at both levels, and revision B's `equiv` and `nets_rerouted` rows, above: all
+  four are the command's (`tool:` rows), each with an own check in its place.
 - The cell count is 39,572 against about 32,000, with the canceller at its minimum of six taps;
   the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
   was cut or added to move it.
@@ -233,8 +241,9 @@ eco-layout`, `make eco-synth`), the command on `signoff/jaufen_ifm_eco1.toml` in
 `build/signoff_eco1` and its own checks into `build/signoff_checks_eco1`. Add
 `SIGNOFF_ARGS=--record` to record the figures in `runs/signoff.csv`. It ends with one line per check
 and one verdict line per level, and fails on any failed check that `signoff/pending` does not list.
-Run 016 took 8 minutes to release 1.0's GDS, 76 in its command and 1 in its own checks, and 2
-minutes for revision B's layout; revision B's command and own checks took 60 minutes in 016b. `make
+Run 018 took 4 minutes to release 1.0's GDS, 33 in its command and 1 in its own checks, 2 for
+revision B's layout and synthesis, 40 in revision B's command and 2 in its own checks: 81 minutes
+in all. `make
 handoff` follows it, for both levels. Both first run `make python-packages`, which installs NumPy
 and matplotlib from PyPI where they are missing. `make drc-extra` runs the design-rule check alone
 with the kit's extra rules, which the other runs leave out at this size; on 8 cores it took 2 h 52
