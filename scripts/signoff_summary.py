@@ -34,7 +34,8 @@ CHECKS = {
                    "{chains}, shifted"),
     "check-floorplan": (r"^check_floorplan: (\d+) faults", [r"^utilization: (?P<synth>\S+)%"],
                         "{faults} faults, synthesis at {synth}%"),
-    "check-rerouted": (r"^rerouted_nets: (\d+) faults", [r"^nets rerouted: (?P<text>.*)"], "{text}"),
+    "check-rerouted": (r"^rerouted_nets: (\d+) faults", [r"^(?P<text>nets rerouted: .*)"], "{text}"),
+    "eco-equiv": (r"^(PASS|FAIL) eco-equiv\b", [r"^(?:PASS|FAIL) eco-equiv: (?P<text>.*)"], "{text}"),
 }
 IR_RAIL = re.compile(r"^(\S+)\s+\S+% +\S+ mV +(\S+)% ")
 
