@@ -92,7 +92,7 @@ ECO_SIGNOFF_CONFIG := signoff/jaufen_ifm_eco1.toml
 ECO_SIGNOFF_DIR := build/signoff_eco1
 ECO_SIGNOFF_LOG := $(ECO_FLOW_WORK)/signoff_eco1.log
 ECO_OWN_CHECKS_DIR ?= build/signoff_checks_eco1
-ECO_OWN_CHECKS := $(OWN_CHECKS) check-capture check-layers check-rerouted
+ECO_OWN_CHECKS := $(OWN_CHECKS) check-capture check-layers check-rerouted eco-equiv
 ECO_NEW_FLOPS = $(shell sed -n 's|^eco connect \(spare_[0-9]*_flop_[0-9]*\)/D .*|\1|p' $(ECO_LAYOUT_DIR)/connect.log)
 ECO_OWN_CHECK_INPUTS = LAYOUT_DEF=$(ECO_FINAL_DEF) FLOORPLAN_DEF=$(ECO_FINAL_DEF) SIGNAL_LAYERS_DEF=$(ECO_FINAL_DEF) \
   UTILIZATION_NETLIST=$(ECO_NETLIST) RESET_X_NETLISTS="$(ECO_NETLIST) $(ECO_FINAL_NETLIST)" SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
@@ -148,7 +148,9 @@ eco-equiv: $(ECO_NETLIST) $(ECO_FINAL_GDS)
 	python3 tools/eq_pads.py $(ECO_EQ_DIR)/synth_final/in/synth.v $(ECO_EQ_DIR)/synth_final/in/final.v
 	{ echo "input_paths: ['in/synth.v', 'in/final.v']"; $(EQ_COMMON); echo "mode: settled"; } \
 	  > $(ECO_EQ_DIR)/synth_final/job.yaml
-	cd $$(realpath $(ECO_EQ_DIR)/synth_final) && eqcheck --config job.yaml
+	@cd $$(realpath $(ECO_EQ_DIR)/synth_final) && eqcheck --config job.yaml; status=$$?; \
+	if test $$status = 0; then echo "PASS eco-equiv: routed netlist equal to the synthesized patched RTL (settled, scan_en at 0)"; \
+	else echo "FAIL eco-equiv: the proof ended with exit $$status"; fi; exit $$status
 
 # The same proof on a copy of the routed netlist whose test-mode inputs of the change are tied low
 # must fail, since test_mode is a free input there. A real difference ends as exit 1 or, where no
