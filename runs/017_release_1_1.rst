@@ -127,6 +127,11 @@ unchanged, and prints the fill's changes by layer; ``make check-rerouted-bad`` s
 copy with one wire of an unlisted net (``_00001_``) moved by 1 nm (two faults: that net, and 24
 nets) and on a copy cut inside its NETS section.
 
+``make eco-equiv``, the proof that stands in for the ``equiv`` row, is not among the own checks
+of either run: it ran on run 018's build after the run, at the same commit, and proved revision
+B's routed netlist equal to the synthesized patched RTL (exit 0, 9 s). Commit 4ab84ff adds it to
+revision B's own checks.
+
 Hand-off
 --------
 

@@ -67,7 +67,10 @@ every own check of both levels, and ended with exit 0 and these two lines:
 
 `make handoff` on that build wrote both levels' views (below). Run 017, the same from a clean
 checkout of 13388b0, gave the same layouts, figures and verdicts without the own check of the
-rerouted nets, which came after it. The commits since 1d4f4e9 change documents only.
+rerouted nets, which came after it. `make eco-equiv`, the proof that stands in for revision B's
+`equiv` row, was not yet among the own checks that `make signoff` runs: it ran on run 018's build
+at the same commit (exit 0, 9 s), and commit 4ab84ff makes it one of them. The other commits since
+1d4f4e9 change documents only.
 
 **Revision B is not signed off.** Its command ends `SIGNOFF OPEN`: 27 checks pass, and three are
 open on their rows in `signoff/pending`, each a `tool:` row with an own check in its place; all 14
