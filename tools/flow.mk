@@ -206,6 +206,13 @@ EQ_COMMON := echo "verilog_design1_top: 'jaufen_ifm'"; echo "verilog_design2_top
   echo "liberty_files: $(EQ_LIBS)"; echo "clock: ['clk_sample', 'mtx_clk', 'spi_sck']"; \
   echo "constants: {scan_en: 0}"; echo "control_rule: off"; echo "threads: $(THREADS)"; \
   echo "budget_wall_s: 1800"; echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"
+# The first proof's search on the same inputs, at 4 threads, either ends within two minutes or does
+# not end at all: 74, 80 and 113 s in three searches, and no answer in three others after 15 and 30
+# minutes, where two compare points of the diplexer's receive sum (rx_sum_q[23] and [24]) stayed
+# open (runs 017 to 019; at 1 thread no answer after 15 minutes). It gets 5 minutes a search and up
+# to eight searches, 40 minutes at the most.
+EQ_FIRST_BUDGET_S := 300
+EQ_FIRST_SEARCHES := 8
 
 equiv: $(PLACED_DEF)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/rtl_synth/in $(EQ_DIR)/synth_placed/in
@@ -218,17 +225,18 @@ equiv: $(PLACED_DEF)
 	cp $(PLACED_NETLIST) $(EQ_DIR)/synth_placed/in/placed.v
 	python3 tools/eq_pads.py $(EQ_DIR)/synth_placed/in/synth.v $(EQ_DIR)/synth_placed/in/placed.v
 	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
-	  $(EQ_COMMON); echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
+	  $(subst budget_wall_s: 1800,budget_wall_s: $(EQ_FIRST_BUDGET_S),$(EQ_COMMON)); echo "mode: replace"; echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
 	  echo "hints: ['in/stages']"; } > $(EQ_DIR)/rtl_synth/job.yaml
 	{ echo "input_paths: ['in/synth.v', 'in/placed.v']"; $(EQ_COMMON); echo "mode: settled"; } \
 	  > $(EQ_DIR)/synth_placed/job.yaml
-	@# The first proof's search time varies from run to run on the same inputs: under 2 minutes in
-	@# three runs, and over 30 in one (run 016). A search that ends without an answer (exit 2) is
-	@# started once more; a difference (exit 1) or a refused input fails at once, and only a proof passes.
-	cd $$(realpath $(EQ_DIR)/rtl_synth) && for attempt in 1 2; do \
+	@# A search that ends without an answer (exit 2) is started again, up to EQ_FIRST_SEARCHES in
+	@# all; a difference (exit 1) or a refused input fails at once, and only a proof passes.
+	cd $$(realpath $(EQ_DIR)/rtl_synth) && for attempt in $$(seq 1 $(EQ_FIRST_SEARCHES)); do \
 	  eqcheck --config job.yaml; status=$$?; \
 	  test $$status -ne 2 && exit $$status; \
-	  echo "equiv: search $$attempt of 2 ended without an answer (exit 2)"; \
+	  echo "equiv: search $$attempt of $(EQ_FIRST_SEARCHES) ended without an answer (exit 2)"; \
+	  cp report.json report_search_$$attempt.json; \
 	done; exit 2
 	cd $$(realpath $(EQ_DIR)/synth_placed) && eqcheck --config job.yaml
 
