@@ -1,21 +1,25 @@
 Release 1.1: both levels from one clean make signoff
 ====================================================
 
-Two runs of ``make signoff SIGNOFF_ARGS=--record``, each from a clean checkout with an empty
+Three runs of ``make signoff SIGNOFF_ARGS=--record``, each from a clean checkout with an empty
 ``build/`` (a link to a new folder under ``/var/cache``), on a new machine, with 8 layout threads:
 
 - **017** at commit 13388b0, started at 22:47 UTC: the commits of runs 015 and 016, landed again.
 - **018** at commit 1d4f4e9, started at 23:37 UTC, while 017 was in revision B's command: 017's
   commit with the own check of the rerouted nets (``make check-rerouted``), the ECO scripts' shared
-  view reads, and the tool README. Release 1.1 is declared from this run.
+  view reads, and the tool README.
+- **019** at commit 4ab84ff, started at 01:10 UTC: 018's commit with ``make eco-equiv``, the proof
+  that stands in for revision B's ``equiv`` row, among revision B's own checks, which it was not in
+  017 and 018. Release 1.1 is declared from this run. CI and the equivalence searches below ran
+  beside it.
 
-Both ran to the end with exit 0 and printed one verdict line for each level. Release 1.0's final
-DEF was byte for byte run 014a's in both (md5 26f36fb8...), and its GDS matched every layer
+All three ran to the end with exit 0 and printed one verdict line for each level. Release 1.0's
+final DEF was byte for byte run 014a's in each (md5 26f36fb8...), and its GDS matched every layer
 checksum of ``eco/release_1.0.sums`` (``make check-start``); the GDS files' own bytes differ between
 the runs and were not compared further. The release's command took 40 minutes in 017, with CI
-beside it for its first quarter hour, and 33 in 018, against 76 in run 016a. Run 018 is the one
-that the README names; 017 gave the same layouts, the same figures and the same verdicts, less the
-one own check that it did not yet have.
+beside it for its first quarter hour, 33 in 018 and 46 in 019, against 76 in run 016a. Run 019 is
+the one that the README names; 017 and 018 gave the same layouts, figures and verdicts, less the
+own checks that they did not yet have (``check-rerouted`` in 017, ``eco-equiv`` in both).
 
 .. list-table::
    :header-rows: 1
@@ -23,27 +27,37 @@ one own check that it did not yet have.
    * - Step
      - 017 end (UTC)
      - 018 end (UTC)
+     - 019 end (UTC)
    * - synthesis to release 1.0's filled GDS
      - 22:51
      - 23:41
+     - 01:14
    * - release 1.0 sign-off command
      - 23:31
      - 00:14
+     - 02:00
    * - release 1.0 own checks
      - 23:32
      - 00:15
+     - 02:02
    * - revision B layout, from the start check to the filled GDS, and its synthesis
      - 23:34
      - 00:17
+     - 02:03
    * - revision B sign-off command
      - 00:07
      - 00:57
+     - 02:53
    * - revision B own checks and the verdicts
      - 00:09
      - 00:59
+     - 02:56
 
 The verdicts
 ------------
+
+Run 018's command output; run 019's is the same but for the seconds, and both end with the same two
+verdict lines.
 
 .. code-block:: text
 
@@ -84,15 +98,15 @@ retried here:
   identifies the 24th as the metal fill, so the row became a ``tool:`` row with ``make
   check-rerouted`` standing in.
 
-Figures of revision B, equal in 017 and 018: setup +0.201126 ns, hold +0.052212 ns, 54.43 mW, IR
+Figures of revision B, equal in 017, 018 and 019: setup +0.201126 ns, hold +0.052212 ns, 54.43 mW, IR
 0.194% at 1x (0.242% and 0.219% at 1.25x by ``make check-ir``), 0 DRC markers, LVS 25 of 25, 0
 cells added, removed, resized or moved, coverage 98.90% lines and 97.20% branches, mutants 28 of 30
-and 20 of 20, 1,066 unused spares (2.23%). The own checks, 14 of 14 in 018 (13 in 017, which had no
-``check-rerouted``):
+and 20 of 20, 1,066 unused spares (2.23%). The own checks, 15 of 15 in 019 (14 in 018, without
+``eco-equiv``; 13 in 017, without ``check-rerouted`` too):
 
 .. code-block:: text
 
-   own checks: 14 passed, 0 failed, 0 of them not pending; logs in build/signoff_checks_eco1
+   own checks: 15 passed, 0 failed, 0 of them not pending; logs in build/signoff_checks_eco1
    PASS  check-clock            insertion 2.653 to 3.014 ns, skew 0.362 ns
    PASS  check-utilization      52.04% at freeze definition, 54.53% routed
    PASS  check-decap            decap 6.45% of standard-cell area
@@ -105,8 +119,9 @@ and 20 of 20, 1,066 unused spares (2.23%). The own checks, 14 of 14 in 018 (13 i
    PASS  check-scan             5206 scan flops on 8 chains, shifted
    PASS  check-floorplan        0 faults, synthesis at 52.03%
    PASS  check-capture          PASS capture: 5206 scan flops capture the same value in both netlists in each of 8 seeds (41648 compared)
-   PASS  check-layers           PASS compare_layers: 57 layers compared, 5 masks changed, all planned (Metal1 Metal2 Via1 Via2 Metal3), in 37 s
-   PASS  check-rerouted         23 of 46928 (at most 23); special nets changed: 0
+   PASS  check-layers           PASS compare_layers: 57 layers compared, 5 masks changed, all planned (Metal1 Metal2 Via1 Via2 Metal3), in 46 s
+   PASS  check-rerouted         nets rerouted: 23 of 46928 (at most 23); special nets changed: 0
+   PASS  eco-equiv              routed netlist equal to the synthesized patched RTL (settled, scan_en at 0)
 
 The 24th rerouted net
 ---------------------
@@ -127,23 +142,36 @@ unchanged, and prints the fill's changes by layer; ``make check-rerouted-bad`` s
 copy with one wire of an unlisted net (``_00001_``) moved by 1 nm (two faults: that net, and 24
 nets) and on a copy cut inside its NETS section.
 
-``make eco-equiv``, the proof that stands in for the ``equiv`` row, is not among the own checks
-of either run: it ran on run 018's build after the run, at the same commit, and proved revision
-B's routed netlist equal to the synthesized patched RTL (exit 0, 9 s). Commit 4ab84ff adds it to
-revision B's own checks.
+``make eco-equiv``, the proof that stands in for the ``equiv`` row, was not among the own checks of
+017 and 018: it ran on run 018's build after the run, at the same commit, and proved revision B's
+routed netlist equal to the synthesized patched RTL (exit 0, 9 s). Commit 4ab84ff adds it to
+revision B's own checks, and run 019 ran it with the others.
 
 Hand-off
 --------
 
-``make handoff`` on run 018's build, started at 01:02 UTC, ended with exit 0 in under 2 minutes:
-release 1.0's views in ``build/handoff`` and revision B's in ``build/handoff_revb``, 13 views each
-with every report and a manifest naming commit 1d4f4e9. Revision B's spare list marks the 12 used
+``make handoff`` on run 018's build, started at 01:02 UTC, and on run 019's, started at 02:59, each
+ended with exit 0 in about 2 minutes: release 1.0's views in ``build/handoff`` and revision B's in
+``build/handoff_revb``, 13 views each with every report and a manifest naming the run's commit. The
+databases are the same in both (sha256 3c3a89f0... for release 1.0, ef354562... for revision B). Revision B's spare list marks the 12 used
 cells of cluster 24 and counts 1,066 unused; its map is ``doc/images/revb_spare_map.png`` and its
-excerpts are in ``doc/handoff_excerpts/revb``. Run 017's build was not handed off.
+excerpts are in ``doc/handoff_excerpts/revb`` (from 019; 018's were equal but for the manifest's
+commit and times). Run 017's build was not handed off.
 
-CI
---
+CI and the equivalence proof's search
+-------------------------------------
 
 CI (``.ci/run``) on a clean checkout of 13388b0, beside run 017, passed all nine steps in 16 minutes
-(bench 456 s, revision B's bench 323 s, ``equiv`` 113 s). A clean checkout of the commit that adds
-this record ran CI again before it landed; the README gives its figures.
+(bench 456 s, revision B's bench 323 s, ``equiv`` 113 s). CI on a clean checkout of 9a663b4, beside
+run 019, failed in ``equiv`` after 60 minutes: the first proof of ``make equiv`` (the RTL against
+the synthesized netlist) searched twice for its whole 30-minute budget without an answer, with two
+compare points of the diplexer's receive sum, ``rx_sum_q[23]`` and ``[24]``, left open by the
+search's hint ladder; the other eight steps passed. The same job on the same inputs, copied to a
+scratch folder beside run 019, ended in 74 s (proved), 892 s (no answer at a 900-second budget) and
+80 s (proved) at 4 threads, and without an answer after 900 s at 1 thread. So each search either
+proves within two minutes or does not end, about half the time each, and the outcome is not fixed
+by the inputs. Commit 6c1dd21 gives that proof up to eight searches of 5 minutes each instead of
+two of 30; only a proof passes, and each unanswered search keeps its report. ``make equiv`` in the
+working build then proved both steps in 59 s. The cause inside the search is not known; the README
+lists the spread as a weakness. CI on a clean checkout of 6c1dd21 was run before this record
+landed; the README gives its figures.

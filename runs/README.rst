@@ -215,9 +215,18 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 753,787
-   * - 018 both levels from a clean checkout: release 1.1
+   * - 018 both levels from a clean checkout
      - 1d4f4e9
      - ``make signoff --record``: as 017, own checks 11 of 11 and 14 of 14 (with ``check-rerouted``); ``make handoff``
+     - +0.201 (sign-off); +0.029 (flow, with the fill)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0
+     - 753,787
+   * - 019 both levels from a clean checkout: release 1.1
+     - 4ab84ff
+     - ``make signoff --record``: as 017, own checks 11 of 11 and 15 of 15 (with ``check-rerouted`` and ``eco-equiv``); ``make handoff``
      - +0.201 (sign-off); +0.029 (flow, with the fill)
      - 0
      - +0.052 (fast)
@@ -227,7 +236,7 @@ One line for each run that decided something, newest last. Timing is at the slow
 
 ``signoff.csv`` holds the main figures of release 1.0 from run 016a (equal to those of runs 012 to 014a) and of revision B
 (``jaufen_ifm_eco1``) from run 016b, written by ``signoff run --record``; sign-off's
-``record`` check compares later runs with it. Runs 017 and 018 measured the same figures and left
+``record`` check compares later runs with it. Runs 017 to 019 measured the same figures and left
 the file unchanged.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
@@ -235,6 +244,6 @@ The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_
 on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
 ``009_eco_with_wires.rst``, ``010_final_signoff.rst``, ``011_filled_timing.rst``,
 ``012_release.rst``, ``013_release_repeat.rst``, ``014_new_machine_and_extra_rules.rst``,
-``015_revision_b_eco.rst``, ``016_both_levels.rst`` and ``017_release_1_1.rst`` (runs 017 and
-018). The flow keeps every run's logs under
+``015_revision_b_eco.rst``, ``016_both_levels.rst`` and ``017_release_1_1.rst`` (runs 017 to
+019). The flow keeps every run's logs under
 ``build/``, which is not committed.

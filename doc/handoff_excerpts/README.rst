@@ -48,7 +48,8 @@ Revision B
 ----------
 
 ``revb/`` holds the same kind of excerpts of revision B's hand-off, which ``make handoff`` writes
-into ``build/handoff_revb/``, taken from run 018 on commit 1d4f4e9. Its layout is
+into ``build/handoff_revb/``, taken from run 019 on commit 4ab84ff (run 018's, on 1d4f4e9, were equal
+but for the manifest). Its layout is
 ``build/eco/final``, database sha256
 ``ef3545624cec627f266ba68df4edcb2e270a21b20d01f5d63243944cab7cff39``; the hand-off wrote all 13
 views and every report.

@@ -14,7 +14,7 @@ metal-only change on release 1.0's spare cells.
 <img src="doc/images/layout_routed.png" alt="Routed layout of run 012" width="450">
 
 The picture is the routed and filled layout of the release run 012 (`make picture` on the final
-DEF, which runs 013, 014a, 016a, 017 and 018 rebuilt byte for byte): the pad ring, the four history banks in one
+DEF, which runs 013, 014a and 016a to 019 rebuilt byte for byte): the pad ring, the four history banks in one
 column in the east half, the tilt tables west of centre, the telemetry buffers in the south and
 the logic in the west half. The placement by unit is in `doc/plan.rst`.
 
@@ -28,7 +28,7 @@ need (027de95). Its figures come from run 014a (`runs/014_new_machine_and_extra_
 exit 0. Runs 012 (commit f8d8e25) and 013 (aa733e3) built the same layout byte for byte and gave
 the same figures; 012's current-density check failed for faults of the script, fixed in 95f7089
 (`runs/012_release.rst`). Run 014b ran the drc check with the kit's extra rules on the same layout:
-863 rules, no marker. Runs 017 and 018, which built both levels from clean checkouts for release
+863 rules, no marker. Runs 017 to 019, which built both levels from clean checkouts for release
 1.1, rebuilt release 1.0's layout byte for byte once more, with the same figures and verdict.
 
 **The design is not signed off.** The sign-off command ends `SIGNOFF OPEN`: 28 checks pass, and
@@ -36,7 +36,7 @@ one is open on its row in `signoff/pending`:
 
 | Pending row | Figure | Cause |
 |---|---|---|
-| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010 to 014, 016a, 017 and 018 with the same result. |
+| `jaufen_ifm:routing` (`tool:`) | 64 nets above Metal5 | The chip's 64 signal ports are its bond pads, whose pin shapes lie on TopMetal2, and the check counts them as signal nets. No signal wire lies above Metal5: `make check-signal-layers` stands in and passes (772,969 segments of 46,916 nets on Metal1 to Metal5). Retried with sign-off 1.6d in runs 008, 010 to 014 and 016a to 019 with the same result. |
 
 No own check misses its target, so `signoff/pending` holds no other row for release 1.0.
 
@@ -53,28 +53,28 @@ configuration, `signoff/jaufen_ifm_eco1.toml`, with the same locked limits and a
 
 <img src="doc/images/revb_spare_map.png" alt="Spare map of revision B" width="360">
 
-The spare map of revision B's hand-off (`make handoff` in run 018): the 77 clusters with their
+The spare map of revision B's hand-off (`make handoff` on run 019's build): the 77 clusters with their
 250 um reach, and the 12 spares of cluster 24 that the change uses, near the register file.
 
-Release 1.1 is release 1.0 with revision B. **It is declared from run 018**
+Release 1.1 is release 1.0 with revision B. **It is declared from run 019**
 (`runs/017_release_1_1.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-1d4f4e9 with an empty `build/`, which built release 1.0 to its filled GDS and signed it off, then
+4ab84ff with an empty `build/`, which built release 1.0 to its filled GDS and signed it off, then
 applied the change to that database, built revision B to its filled GDS and signed it off, with
 every own check of both levels, and ended with exit 0 and these two lines:
 
     jaufen_ifm: SIGNOFF OPEN jaufen_ifm (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
     jaufen_ifm_eco1: SIGNOFF OPEN jaufen_ifm_eco1 (not signed off): 27 passed; open: equiv, routing, goals; not applicable: rebuilt, levels, faults, record; own checks pass
 
-`make handoff` on that build wrote both levels' views (below). Run 017, the same from a clean
-checkout of 13388b0, gave the same layouts, figures and verdicts without the own check of the
-rerouted nets, which came after it. `make eco-equiv`, the proof that stands in for revision B's
-`equiv` row, was not yet among the own checks that `make signoff` runs: it ran on run 018's build
-at the same commit (exit 0, 9 s), and commit 4ab84ff makes it one of them. The other commits since
-1d4f4e9 change documents only.
+`make handoff` on that build wrote both levels' views (below). Runs 017 (13388b0) and 018
+(1d4f4e9), the same from clean checkouts, gave the same layouts, figures and verdicts with fewer
+own checks: 017 had neither the count of rerouted nets nor revision B's equivalence proof among
+them, and 018 not the proof, which ran by hand on its build (exit 0). The commits since 4ab84ff
+change documents and the number of searches that `make equiv` gives its first proof, which `make
+signoff` does not run.
 
 **Revision B is not signed off.** Its command ends `SIGNOFF OPEN`: 27 checks pass, and three are
-open on their rows in `signoff/pending`, each a `tool:` row with an own check in its place; all 14
-own checks pass. Each row was tried again in runs 017 and 018, with the same result.
+open on their rows in `signoff/pending`, each a `tool:` row with an own check in its place; all 15
+own checks pass. Each row was tried again in runs 017 to 019, with the same result.
 
 | Pending row (revision B) | Figure | Cause |
 |---|---|---|
@@ -84,7 +84,7 @@ own checks pass. Each row was tried again in runs 017 and 018, with the same res
 
 ### Revision B targets
 
-Figures from run 018 unless a row names another source; runs 015, 016b and 017 gave the same layout and figures.
+Figures from run 019 unless a row names another source; runs 015, 016b, 017 and 018 gave the same layout and figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -151,7 +151,7 @@ Closed:
   on the release database, its sign-off configuration and own checks (start checksums, layer
   comparison, capture simulation, equivalence proof, rerouted nets, each seen to fail on a bad
   input), its bench in CI, and its hand-off views.
-- Release 1.1, declared from run 018: one clean `make signoff` that rebuilt and signed off both
+- Release 1.1, declared from run 019: one clean `make signoff` that rebuilt and signed off both
   levels, with every own check, and `make handoff` on its build.
 
 Open:
@@ -174,10 +174,12 @@ Open:
   verification notes give for each why no port or register can show it.
 - The current-density check judges metal that no shape of the layout holds (via-stack landings,
   pad metal) at the layer's minimum width.
-- The equivalence proof of the RTL against the synthesized netlist takes from run to run on the
-  same inputs anything from 1 minute to over 30 (run 016): in one CI run it spent its whole budget
-  and ended INCONCLUSIVE. `make equiv` now searches once more after a search without an answer, so
-  that CI may take up to an hour longer; the cause of the spread is not known.
+- The equivalence proof of the RTL against the synthesized netlist, on the same inputs, either
+  proves within two minutes or does not end, about half the time each (runs 016 to 019; two
+  compare points of the diplexer's receive sum stay open in the searches that do not end). CI at
+  9a663b4 failed on two such 30-minute searches. `make equiv` now gives it up to eight searches of
+  5 minutes, so CI may take up to 40 minutes longer, and fails if none proves; the cause inside the
+  search is not known.
 - Revision B's bench: LOG_FREEZE reading 0 in test mode cannot be seen at the pins, since the host
   interface does not work in test mode (the capture simulation shows it at gate level); the
   test-mode phase switches `test_mode` in mid-run, which the interface note takes as static; the
@@ -246,7 +248,7 @@ eco-layout`, `make eco-synth`), the command on `signoff/jaufen_ifm_eco1.toml` in
 and one verdict line per level, and fails on any failed check that `signoff/pending` does not list.
 Run 018 took 4 minutes to release 1.0's GDS, 33 in its command and 1 in its own checks, 2 for
 revision B's layout and synthesis, 40 in revision B's command and 2 in its own checks: 81 minutes
-in all. `make
+in all; run 019, beside CI and other jobs, took 106. `make
 handoff` follows it, for both levels. Both first run `make python-packages`, which installs NumPy
 and matplotlib from PyPI where they are missing. `make drc-extra` runs the design-rule check alone
 with the kit's extra rules, which the other runs leave out at this size; on 8 cores it took 2 h 52
