@@ -173,5 +173,6 @@ proves within two minutes or does not end, about half the time each, and the out
 by the inputs. Commit 6c1dd21 gives that proof up to eight searches of 5 minutes each instead of
 two of 30; only a proof passes, and each unanswered search keeps its report. ``make equiv`` in the
 working build then proved both steps in 59 s. The cause inside the search is not known; the README
-lists the spread as a weakness. CI on a clean checkout of 6c1dd21 was run before this record
-landed; the README gives its figures.
+lists the spread as a weakness. CI on a clean checkout of 6c1dd21, after run 019, passed all nine
+steps in 20 minutes (bench 622 s, revision B's bench 437 s, ``equiv`` 57 s: the first search
+proved).

@@ -235,8 +235,10 @@ compares them with the committed ones, runs the sign-off command's lock, design 
 release 1.0 and revision B's bench runs on its patched copy, synthesizes and places the chip, runs
 the reset and scan simulations, proves the placed netlist equal to the RTL, runs the sign-off
 command's early checks on the placed DEF, and holds the placed design to the floorplan and scan
-rules. It prints `N passed, N failed` at the end; on a clean clone at commit e953663 it printed 9
-passed, 0 failed in 18 minutes, with revision B's bench runs taking 7 of them.
+rules. It prints `N passed, N failed` at the end; on a clean clone at commit 6c1dd21 it printed 9
+passed, 0 failed in 20 minutes, with revision B's bench runs taking 7 of them and the equivalence
+proofs 1. Where the first proof's search does not end, `make equiv` starts it again, up to eight
+searches of 5 minutes (the README's open items).
 
 `make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage saves
 a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds both
