@@ -238,7 +238,7 @@ command's early checks on the placed DEF, and holds the placed design to the flo
 rules. It prints `N passed, N failed` at the end; on a clean clone at commit 6c1dd21 it printed 9
 passed, 0 failed in 20 minutes, with revision B's bench runs taking 7 of them and the equivalence
 proofs 1. Where the first proof's search does not end, `make equiv` starts it again, up to eight
-searches of 5 minutes (the README's open items).
+searches of 5 minutes (see "Closed and open").
 
 `make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage saves
 a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds both
