@@ -10,7 +10,7 @@ jaufen_ifm,exceptions,21
 jaufen_ifm,hold_slack_ns,0.052123
 jaufen_ifm,max_delays_ns,10
 jaufen_ifm,period_ns,10
-jaufen_ifm,power_mw,54.4299
+jaufen_ifm,power_mw,163.841
 jaufen_ifm,setup_slack_ns,0.201126
 jaufen_ifm,synth_cells,39572
 jaufen_ifm,timed_endpoints,54675
@@ -26,7 +26,7 @@ jaufen_ifm_eco1,exceptions,21
 jaufen_ifm_eco1,hold_slack_ns,0.052212
 jaufen_ifm_eco1,max_delays_ns,10
 jaufen_ifm_eco1,period_ns,10
-jaufen_ifm_eco1,power_mw,54.4302
+jaufen_ifm_eco1,power_mw,163.841
 jaufen_ifm_eco1,setup_slack_ns,0.201126
 jaufen_ifm_eco1,synth_cells,39631
 jaufen_ifm_eco1,timed_endpoints,54681

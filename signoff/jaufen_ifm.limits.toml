@@ -125,6 +125,13 @@ driver = "sg13g2_buf_4"
 load_ff = 10000
 against = "pin"
 
+# Peak workload: the steady-state window of the workload run, 20,480 cycles of full-rate traffic
+# (adaptation, a table swap, logging every 16 cycles, telemetry both ways). The rest of the run
+# loads tables and reads registers over SPI.
+[power]
+from_ns = 2637600
+to_ns = 2842400
+
 [[goal]]
 figure = "bench_rx_samples_per_kcycle"
 min = 1000
