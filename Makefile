@@ -14,6 +14,7 @@ include tools/flow.mk
 -include tools/fill_timing.mk
 -include tools/eco.mk
 -include tools/eco_checks.mk
+-include tools/revc.mk
 -include eco/checks.mk
 
 SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
@@ -115,6 +116,32 @@ check-current-density-bad:
 	  else grep -m 3 '^FAULT' $(POWER_WORK)/bad.log; tail -n 1 $(POWER_WORK)/bad.log; fi; \
 	done; \
 	if test $$status = 0; then echo "PASS current-density-bad: every bad input failed"; fi; exit $$status
+
+# POWER BY GROUP
+# The instance power of a sign-off run, grouped as in the plan's power budget.
+POWER_GROUPS_RUN ?= $(SIGNOFF_DIR)
+POWER_GROUPS_NETLIST ?= $(FINAL_NETLIST)
+POWER_GROUPS_BAD := build/power_groups_bad
+
+.PHONY: power-groups power-groups-bad
+
+power-groups:
+	python3 scripts/power_groups.py --run $(POWER_GROUPS_RUN) --netlist $(POWER_GROUPS_NETLIST)
+
+# Each case must fail: one instance's power unreadable, and the run's total 10% above the instances'.
+power-groups-bad:
+	rm -rf $(POWER_GROUPS_BAD) && mkdir -p $(POWER_GROUPS_BAD)/unreadable/power $(POWER_GROUPS_BAD)/total/power
+	awk -F'\t' 'NR == 100 { $$6 = "n/a" } { print }' OFS='\t' $(POWER_GROUPS_RUN)/power/instances.tsv \
+	  > $(POWER_GROUPS_BAD)/unreadable/power/instances.tsv
+	cp $(POWER_GROUPS_RUN)/report.json $(POWER_GROUPS_BAD)/unreadable/
+	cp $(POWER_GROUPS_RUN)/power/instances.tsv $(POWER_GROUPS_BAD)/total/power/
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r['figures']['power_mw'] *= 1.1; \
+	  json.dump(r, open(sys.argv[2], 'w'))" $(POWER_GROUPS_RUN)/report.json $(POWER_GROUPS_BAD)/total/report.json
+	@status=0; for case in unreadable total; do \
+	  if python3 scripts/power_groups.py --run $(POWER_GROUPS_BAD)/$$case --netlist $(POWER_GROUPS_NETLIST) \
+	      > $(POWER_GROUPS_BAD)/$$case.log 2>&1; then echo "FAIL power-groups-bad: passed on $$case"; status=1; \
+	  else grep -m 1 "^FAULT" $(POWER_GROUPS_BAD)/$$case.log; fi; \
+	done; test $$status = 0 && echo "PASS power-groups-bad: every bad input failed"; exit $$status
 
 # DESIGN RULES WITH THE KIT'S EXTRA RULES
 # Left out of every other run at this size (signoff/jaufen_ifm.toml, DECKS); this runs the drc

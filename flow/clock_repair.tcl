@@ -62,6 +62,7 @@ proc ::join_data_leaf {pin pads} {
   foreach iterm [$best getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
+    lappend ::forwarded_leaves $driver
     set strongest [[ord::get_db] findMaster sg13g2_buf_16]
     if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} {
       utl::info FLW 34 "[$driver getName] on [$best getName] from [[$driver getMaster] getName] to sg13g2_buf_16"
@@ -70,6 +71,7 @@ proc ::join_data_leaf {pin pads} {
   }
 }
 set ::clock_block $block
+set ::forwarded_leaves {}
 
 set dac_pads {}
 set mrx_pads {}
@@ -99,9 +101,22 @@ foreach net [$block getNets] {
 }
 utl::info FLW 33 "$trunks clock trunk nets carry the rule clock_trunk"
 
+# TREE SIZING
+# The leaves of the forwarded clocks keep their strongest buffer.
+estimate_parasitics -placement
+if {[info exists ::env(CLOCK_TREE_SIZING)] && $::env(CLOCK_TREE_SIZING)} {
+  source [file join [file dirname [info script]] tree_sizing.tcl]
+  foreach driver $::forwarded_leaves {
+    $driver setDoNotTouch 1
+  }
+  ::size_clock_tree 0.2 0.02
+  foreach driver $::forwarded_leaves {
+    $driver setDoNotTouch 0
+  }
+}
+
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at the fast one, in the functional mode first.
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

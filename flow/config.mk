@@ -86,5 +86,13 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/save_route.tcl
 # FINISH
 export USE_FILL = 1
 
+# REVISION C
+# The flops of each spare cluster are clocked through a clock gate of the cluster, closed by its
+# tie-low cell, and the tree's buffers are sized down to their loads after the tree is built.
+ifeq ($(REVISION),revc)
+export SPARE_CLOCK_GATE = 1
+export CLOCK_TREE_SIZING = 1
+endif
+
 # STAGE SNAPSHOTS
-export STAGE_DEF_DIR = $(PROJECT_ROOT)/build/flow/def
+export STAGE_DEF_DIR ?= $(PROJECT_ROOT)/build/flow/def

@@ -58,6 +58,11 @@ def netlist_masters(path):
     return masters
 
 
+def pad_masters(path):
+    return dict((name, master) for master, name in
+                re.findall(r"^\s*(sg13g2_IOPad\w+)\s+\\?(\S+)\s*\(", open(path).read(), re.M))
+
+
 def snap(value, step):
     return round(math.floor(value / step + 1e-9) * step, 3)
 
@@ -193,10 +198,28 @@ def main():
 
     # PAD RING
     sides = {"west": [], "north": [], "east": [], "south": []}
+    cells = {}
     with open(args.pins) as table:
         for row in csv.DictReader(table):
             sides[row["side"]].append((int(row["site"]), row["instance"]))
+            cells[row["instance"]] = row["cell"]
+    placed = pad_masters(args.netlist)
+    if sorted(placed) != sorted(cells):
+        sys.exit(f"floorplan: the pin table and the netlist name other pads: "
+                 f"{', '.join(sorted(set(placed) ^ set(cells)))}")
+    swaps = [(name, cells[name]) for name in sorted(cells) if cells[name] != placed[name]]
+    for name, cell in swaps:
+        if sizes.get(cell) != sizes.get(placed[name]):
+            sys.exit(f"floorplan: {name} can't become {cell}, whose footprint differs from {placed[name]}")
     with open(os.path.join(args.out, "pads.tcl"), "w") as out:
+        if swaps:
+            # The RTL names one pad cell for every output; the pin table may give another of the
+            # same footprint and function, with a drive that suits the board.
+            out.write("# PAD CELLS OF THE PIN TABLE\n")
+            out.write("set block [ord::get_db_block]\n")
+            for name, cell in swaps:
+                out.write(f"[$block findInst {name}] swapMaster [[ord::get_db] findMaster {cell}]\n")
+            out.write("\n")
         out.write("# PAD ROWS\n")
         out.write(f"make_fake_io_site -name IOLibSite -width 1 -height {PAD_LENGTH}\n")
         out.write(f"make_fake_io_site -name IOLibCSite -width {PAD_LENGTH} -height {PAD_LENGTH}\n")
@@ -268,7 +291,8 @@ def main():
 
     print(f"die {die:.0f} um, core {core_w:.2f} x {core_h:.2f} um, cells {cell_area:.0f} um2 "
           f"+ scan {scan_area:.0f} um2, macros {macro_area:.0f} um2, utilization {100 * util:.1f}%, "
-          f"history column {column_h:.1f} um with {south_margin:.1f} um below")
+          f"history column {column_h:.1f} um with {south_margin:.1f} um below, "
+          f"{len(swaps)} pads given the pin table's cell")
 
 
 if __name__ == "__main__":

@@ -37,4 +37,42 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 3 "swapped $swapped flops for scan flops"
 
+# TEST ENABLE OF INFERRED CLOCK GATES
+# Synthesis ties the test enable of the clock gates that it infers low. They take scan_en, like the
+# RTL's own gates, so that shift clocks every flop behind them. The RTL's gates end in u_cell.
+set opened 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [regexp {(^|\.)u_cell$} [$inst getName]]} continue
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  if {$net eq $scan_en_net} continue
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} { set tied 1 }
+  }
+  if {!$tied} {
+    utl::error FLW 4 "clock gate [$inst getName] has its test enable on [$net getName], neither tied low nor scan_en"
+  }
+  $enable disconnect
+  $enable connect $scan_en_net
+  dict set tie_nets [$net getName] $net
+  incr opened
+}
+
+# A tie cell that drove only test enables is left without a load, and goes.
+dict for {name net} $tie_nets {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads} continue
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  utl::info FLW 6 "tie cell of $name removed with its last load"
+}
+utl::info FLW 5 "$opened inferred clock gates take scan_en as test enable"
+
 write_def $::env(STAGE_DEF_DIR)/3_scan_swap.def

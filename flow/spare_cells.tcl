@@ -2,6 +2,9 @@
 # Each cluster holds gates and flops for metal-only fixes. Every input is tied, the flops are clocked
 # from clk_sample so that the tree reaches them, and their outputs stay open. The flops are named
 # spare_<cluster>_flop_<n> and are kept off the scan chains.
+# With SPARE_CLOCK_GATE set, the flops of a cluster are clocked through a clock gate of the cluster,
+# spare_<cluster>_clock_gate, whose enable is tied low, so that they draw no clock power. A metal
+# ECO that uses a flop moves that enable to the cluster's tie-high net.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -149,8 +152,11 @@ if {$worst > $reach} {
 set clock_net [[[$block findInst u_pad_clk_sample] findITerm p2c] getNet]
 set low_master [$db findMaster sg13g2_tielo]
 set high_master [$db findMaster sg13g2_tiehi]
+set gate_master [$db findMaster sg13g2_slgcp_1]
+set gated_flops [expr {[info exists ::env(SPARE_CLOCK_GATE)] && $::env(SPARE_CLOCK_GATE)}]
 set spares 0
 set index 0
+set gated_nets {}
 foreach site $sites {
   lassign $site x y
   set prefix spare_$index
@@ -161,6 +167,18 @@ foreach site $sites {
   [$low findITerm L_LO] connect $low_net
   [$high findITerm L_HI] connect $high_net
   set cells [list $low $high]
+  set flop_clock $clock_net
+  if {$gated_flops} {
+    set gate [odb::dbInst_create $block $gate_master ${prefix}_clock_gate]
+    set flop_clock [odb::dbNet_create $block ${prefix}_gated_clock]
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GATE] connect $low_net
+    [$gate findITerm SCE] connect $low_net
+    [$gate findITerm GCLK] connect $flop_clock
+    lappend gated_nets [$flop_clock getName]
+    lappend cells $gate
+    incr spares
+  }
   foreach {kind master_name number} $cluster_cells {
     set master [$db findMaster $master_name]
     for {set n 0} {$n < $number} {incr n} {
@@ -169,7 +187,7 @@ foreach site $sites {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
         switch -- [$mterm getName] {
-          CLK { $iterm connect $clock_net }
+          CLK { $iterm connect $flop_clock }
           RESET_B { $iterm connect $high_net }
           default { $iterm connect $low_net }
         }
@@ -190,6 +208,12 @@ foreach site $sites {
   incr index
 }
 global_connect
+
+# A cluster's gate drives its three flops itself. The tree builder leaves the gated nets alone and
+# balances the flops through the gate.
+if {[llength $gated_nets]} {
+  set_cts_config -skip_nets $gated_nets
+}
 utl::info FLW 23 [format "%d spare clusters, %d spare gates and flops, farthest core point %.0f um from one" \
   [llength $sites] $spares $worst]
 

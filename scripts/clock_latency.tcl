@@ -16,6 +16,22 @@ foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 read_def $def_path
+
+# SPARE CLUSTER GATES
+# An ECO that uses a spare flop opens its cluster's gate by moving the enable to the cluster's
+# tie-high net, so the spare flops are measured with every such gate open.
+set block [ord::get_db_block]
+set opened_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_clock_gate$} [$inst getName] -> cluster]} continue
+  set enable [$inst findITerm GATE]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $enable disconnect
+  $enable connect [$block findNet spare_${cluster}_high]
+  $inst setDoNotTouch $kept
+  incr opened_gates
+}
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -82,6 +98,8 @@ dict for {name pin} $sinks {
   }
 }
 set count [dict size $latency]
+set spare_pins [lsearch -all -inline -regexp [dict keys $sinks] {^spare_\d+_flop_\d+/CLK$}]
+set spare_timed [llength [lsearch -all -inline -regexp [dict keys $latency] {^spare_\d+_flop_\d+/CLK$}]]
 set macro_pins [llength [lsearch -all -regexp [dict keys $latency] {/A_CLK$}]]
 if {$count == 0} {
   puts "FAULT: no register or SRAM clock pin of $clock has an arrival in $def_path"
@@ -120,6 +138,7 @@ puts "clock_latency: $clock in $mode at the slow corner, propagated, late arriva
 puts "layout: $def_path, parasitics $parasitics"
 puts "sinks: $count ([expr {$count - $macro_pins}] register clock pins, $macro_pins SRAM A_CLK)"
 puts "leaf nets: [dict size $leaves], largest drives $largest_fanout sinks ($largest_leaf)"
+puts "spare flops: $spare_timed of [llength $spare_pins] timed, $opened_gates cluster gates taken as open"
 if {[llength $unreached]} {
   puts "no arrival at [llength $unreached] clock pins, such as [lindex $unreached 0]"
 }
@@ -151,6 +170,9 @@ if {$skew > $max_skew} {
 }
 if {[llength $unreached]} {
   lappend faults "[llength $unreached] clock pins of $clock have no arrival, so they are not timed"
+}
+if {$spare_timed < [llength $spare_pins]} {
+  lappend faults "[expr {[llength $spare_pins] - $spare_timed}] spare flops have no arrival of $clock"
 }
 foreach fault $faults {
   puts "FAULT: $fault"
