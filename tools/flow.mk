@@ -10,6 +10,12 @@ space := $(subst ,, )
 SYNTH_DIR := build/synth
 FLOW_WORK := build/flow
 EQ_DIR := build/eq
+
+# A level other than release 1.0 names itself, its pin table and its synthesis settings.
+REVISION ?=
+PINS ?= flow/pins.csv
+SYNTH_CLOCK_GATING ?= 0
+SIGNOFF_LEVEL ?= jaufen_ifm
 NETLIST := $(SYNTH_DIR)/jaufen_ifm.v
 FLOORPLAN_OUT := $(FLOW_WORK)/floorplan
 OUTLINE := flow/outline.mk
@@ -36,7 +42,8 @@ FINAL_GDS := $(FINAL_DIR)/jaufen_ifm.gds
 LAYPNR := $(shell command -v laypnr)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_MK_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_MK_ROOT)/$(FLOW_WORK) FLOORPLAN_OUT=$(FLOW_MK_ROOT)/$(FLOORPLAN_OUT) \
-  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_MK_ROOT)/$(NETLIST) NUM_CORES=$(THREADS)
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(FLOW_MK_ROOT)/$(NETLIST) NUM_CORES=$(THREADS) \
+  STAGE_DEF_DIR=$(FLOW_MK_ROOT)/$(STAGE_DEFS) REVISION=$(REVISION)
 
 .PHONY: synth floorplan place cts route eco finish signoff signoff-release signoff-summary equiv early check-floorplan
 
@@ -45,17 +52,18 @@ synth: $(NETLIST)
 
 $(NETLIST): $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(DESIGN_JSON) $@ $(SYNTH_DIR)/stages > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) gatesyn tools/synth.tcl $(DESIGN_JSON) $@ $(SYNTH_DIR)/stages \
+	  > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|^cells|^area|^worst" $(SYNTH_DIR)/synth.log
 
 # FLOORPLAN: outline, pad ring, macros, scan swap and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.py $(OUTLINE) flow/pins.csv flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
+$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/floorplan.py $(OUTLINE) $(PINS) flow/config.mk flow/pdn.tcl flow/scan_swap.tcl \
     flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pad_straps.tcl $(wildcard flow/hooks/*.tcl) $(wildcard constraints/*)
 	mkdir -p $(STAGE_DEFS)
-	python3 flow/floorplan.py --netlist $(NETLIST) --pins flow/pins.csv --lef $(FLOORPLAN_LEFS) --outline $(OUTLINE) \
+	python3 flow/floorplan.py --netlist $(NETLIST) --pins $(PINS) --lef $(FLOORPLAN_LEFS) --outline $(OUTLINE) \
 	  --out $(FLOORPLAN_OUT)
 	$(ORFS) clean_synth clean_floorplan clean_place
 	$(ORFS) do-yosys do-1_synth do-floorplan
@@ -83,7 +91,7 @@ LAYOUT := $(ORFS) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(CTS_ARGS)"
 
 cts: $(CLOCK_DEF)
 
-$(CLOCK_DEF): $(PLACED_DEF) flow/spare_cells.tcl flow/clock_repair.tcl flow/reset_release.tcl
+$(CLOCK_DEF): $(PLACED_DEF) flow/spare_cells.tcl flow/clock_repair.tcl flow/tree_sizing.tcl flow/reset_release.tcl
 	$(LAYOUT) clean_cts
 	$(LAYOUT) do-cts
 	$(call stage_report,$(RESULTS)/4_cts.odb,placement,cts)
@@ -192,7 +200,7 @@ signoff-release: $(if $(SIGNOFF_REUSE),,$(FINAL_GDS))
 
 signoff-summary:
 	python3 scripts/signoff_summary.py --logs $(OWN_CHECKS_DIR) --checks $(OWN_CHECKS) --pending $(SIGNOFF_PENDING) \
-	  --signoff-log $(SIGNOFF_LOG) --report $(SIGNOFF_DIR)/report.json --level jaufen_ifm \
+	  --signoff-log $(SIGNOFF_LOG) --report $(SIGNOFF_DIR)/report.json --level $(SIGNOFF_LEVEL) \
 	  | tee $(OWN_CHECKS_DIR)/summary.txt
 
 # EQUIVALENCE: RTL against the synthesized netlist, then that against the placed one, scan enable low
@@ -242,12 +250,12 @@ equiv: $(PLACED_DEF)
 
 # SIGN-OFF BEFORE ROUTING
 early: $(PLACED_DEF)
-	signoff run signoff/jaufen_ifm.toml --early $(PLACED_DEF) --out $(FLOW_WORK)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_WORK)/signoff_early
 
 # FLOORPLAN RULES
 # The check never starts the flow: CI places first, and sign-off passes the final DEF.
 FLOORPLAN_DEF ?= $(PLACED_DEF)
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pins.csv \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --pins $(PINS) \
   --floorplan $(FLOORPLAN_OUT)/floorplan.mk --outline $(OUTLINE)
 
 check-floorplan:

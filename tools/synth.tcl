@@ -38,6 +38,18 @@ set_port_buffer -none
 read_rtl -top $top {*}$includes {*}$files
 read_sdc constraints/func.sdc
 
+# CLOCK GATES OF REVISION C
+# Registers that hold through an enable, at least 8 to an enable, get the kit's gate with a test
+# enable; the units whose pipelines load every sample get none. The pin reset's exceptions mark
+# every asynchronous reset behind it as untimed, which stops all gating, so synthesis times rst_n
+# like any input. The reset reaches the registers only through the synchronizers.
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)} {
+  unset_dont_use sg13g2_slgcp_1
+  unset_path_exceptions -from [get_ports rst_n]
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 \
+    -except {u_core.u_leak_canceller.* u_core.u_diplexer.* u_core.u_slope_eq.* u_core.u_pilot_lo.* u_core.u_pilot_hi.*}
+}
+
 # The data outputs beside the forwarded clocks are a flop, kept delay cells and a pad, with nothing to
 # build. With ideal clocks they miss by the forwarded clock's own pad delay, which would relax every
 # other path of the sample clock, so synthesis leaves them to layout, where the propagated clock
@@ -47,3 +59,6 @@ set_false_path -to [get_ports {dac_data[*] mrx_data[*]}]
 synthesize -stages $stages
 report_results
 write_verilog $netlist
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)} {
+  write_hints [file dirname $netlist]/hints
+}

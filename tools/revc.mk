@@ -1,0 +1,43 @@
+# Revision C: revision B's patched RTL, built again in build/revc with clock gates inferred in
+# synthesis (gatesyn), the fast outputs on 16 mA pads, spare flops behind a clock gate of their
+# cluster and a clock tree built for power (laypnr). Each revc-NAME target runs the release's
+# target NAME with this level's folders and settings.
+
+REVC_ROOT := build/revc
+
+# Stages of 800 um, a slew aim of 200 ps at the slow corner in place of the library's 84 ps, and
+# sg13g2_buf_4 leaves let each leaf drive its full 8 pins and cut the levels of the tree.
+REVC_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 800 -root_buf sg13g2_buf_16 -max_skew 0.3 \
+  -max_slew 0.2 -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
+
+REVC_VARS = DESIGN_JSON=$(ECO_DESIGN) REVISION=revc SYNTH_CLOCK_GATING=1 PINS=flow/pins_revc.csv \
+  SYNTH_DIR=$(REVC_ROOT)/synth FLOW_WORK=$(REVC_ROOT)/flow EQ_DIR=$(REVC_ROOT)/eq CTS_ARGS="$(REVC_CTS_ARGS)" \
+  SIGNOFF_CONFIG=signoff/jaufen_ifm_revc.toml SIGNOFF_DIR=build/signoff_revc SIGNOFF_LEVEL=jaufen_ifm_revc \
+  OWN_CHECKS_DIR=build/signoff_checks_revc \
+  SPARE_PATTERN='spare_(\d+)_(?:(?:nand|nor|inv|mux|flop)_\d+|clock_gate)'
+
+REVC_TARGETS := synth floorplan place cts route eco finish equiv early check-floorplan signoff-release \
+  signoff-summary check-clock check-utilization check-decap check-spares check-signal-layers check-ir \
+  check-fill-timing check-current-density check-reset-x check-scan
+
+.PHONY: $(addprefix revc-,$(REVC_TARGETS))
+
+$(addprefix revc-,$(REVC_TARGETS)): $(ECO_DESIGN)
+	$(MAKE) --no-print-directory $(patsubst revc-%,%,$@) $(REVC_VARS)
+
+# TRIAL ECO ON A GATED SPARE FLOP
+# A copy of revision C's routed database with one cluster's gate opened in metal only.
+REVC_TRIAL_DIR := $(REVC_ROOT)/spare_gate_trial
+REVC_TRIAL_CLUSTER ?= 24
+
+.PHONY: revc-spare-gate-trial
+
+revc-spare-gate-trial:
+	@test -f $(REVC_ROOT)/flow/final/6_final.odb || { echo "FAIL spare_gate_trial: no routed database"; exit 1; }
+	rm -rf $(REVC_TRIAL_DIR) && mkdir -p $(REVC_TRIAL_DIR)
+	cp $(REVC_ROOT)/flow/final/6_final.odb $(REVC_TRIAL_DIR)/start.odb
+	TRIAL_ODB=$(REVC_TRIAL_DIR)/start.odb TRIAL_CLUSTER=$(REVC_TRIAL_CLUSTER) TRIAL_DRC=$(REVC_TRIAL_DIR)/drc.rpt \
+	  TRIAL_SPEF=$(REVC_TRIAL_DIR)/slow.spef TRIAL_OUT=$(REVC_TRIAL_DIR)/opened.odb TRIAL_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/spare_gate_trial.tcl > $(REVC_TRIAL_DIR)/trial.log 2>&1; \
+	  status=$$?; grep -E "^(trial|FAULT|spare_gate_trial)" $(REVC_TRIAL_DIR)/trial.log || tail -20 $(REVC_TRIAL_DIR)/trial.log; \
+	  exit $$status
