@@ -268,3 +268,61 @@ runs and checks that cover each row and records no result.
        "Where requests meet"). Runs that write bit 7 are listed and changed. Every fault on the
        hold path and the new read-back counts as untested.
      - Bench run ``freeze_write``. The changed release runs are listed in the ECO's run record.
+
+Revision C
+----------
+
+The first version of revision C's plan asked for clock power alone, with goals on the whole-run
+power figure, and was reviewed in the same way against the requirements and the locked limits.
+Rows C1 to C4 concern it. The plan's section "Revision C" carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A spare cluster's gate balanced by the tree like a flop leaves the three flops behind it
+       one gate delay later than every other register. With the tree near its limits (3.35 ns
+       latest sink, 0.45 ns skew, 0.25 ns through the gate), a used spare flop sees 3.60 ns of
+       insertion and 0.70 ns of skew, and a metal-only ECO can neither add nor resize a tree
+       cell to recover it.
+     - serious
+     - The tree is built through the spare gates as through every other gate, so the spare flops
+       are the balanced sinks. The gate drives its three flops itself, and the clock check opens
+       every cluster gate (enable on the cluster's tie-high net) before it measures.
+     - ``make check-clock`` on revision C with the spare flops counted; ``make
+       revc-spare-gate-trial``, the trial ECO that opens one cluster's gate in metal.
+   * - C2
+     - The power figure was not the peak workload's: the check counted activity over the whole
+       3.08 ms workload run, of which only the 20,480-cycle steady-state window carries the peak
+       traffic. On release 1.1's layout the window gives 163.84 mW, not 54.43 mW, and a static
+       drop of 0.259% (VDD) and 0.241% (VSS). A goal on the whole-run figure would have been met
+       or missed for the wrong reason.
+     - serious
+     - The locked limits of every level count power over the window. Releases 1.0 and 1.1 were
+       measured again on it, and revision C's goals stand on it. The window also showed that the
+       internal power of the 30 mA output pads (37.4 mW) is the largest lever.
+     - Run 020 (``runs/020_power_window.rst``): both releases' power, IR and current density on
+       the window; revision C's goals in its sign-off.
+   * - C3
+     - The budget was misadded and left out the gates' own clock power: the savings summed to
+       22.8 mW, not 22.5, and 77 spare gates and up to about 140 inferred gates add about 0.9 mW
+       of clock-pin power, leaving about 0.3 mW of margin on the goal.
+     - moderate
+     - The budget was derived again on the window with the gates' power on lines of their own,
+       and the core goal leaves 1.4 mW for a tree that ends above its budget.
+     - The power table by group in revision C's run record (``make power-groups``).
+   * - C4
+     - The plan's nominal bank sizes leave a 46 um gap between the backs of the middle banks, too
+       narrow for a cluster, so points inside those banks would be about 400 um from a spare.
+     - none
+     - No change. The built floorplan differs from the nominal figures: release 1.0's spare map
+       has a row of clusters in the gap between the second and third banks, and the farthest
+       core point, macro interiors included, is 231.9 um from a spare gate and 238.6 um from a
+       spare flop (run 019, ``make check-spares``). Revision C keeps the floorplan.
+     - ``make check-spares`` on revision C.

@@ -40,17 +40,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # SRAM INPUT SLEWS
 # The SRAM inputs allow 0.595 ns at the slow corner. Weak buffers whose SRAM pins see over 0.5 ns
 # on the extracted wires are noted here, before any edit turns the wires into estimates, and become
-# sg13g2_buf_4 below.
+# sg13g2_buf_4 below; a pin driven by a logic gate gets a buffer of its own. A level whose fill
+# costs more gives a lower bound.
+set sram_slew [expr {[info exists ::env(ECO_SRAM_SLEW)] ? $::env(ECO_SRAM_SLEW) : 0.5}]
 set weak_drivers {}
+set gate_driven {}
 if {$corner eq "slow"} {
   foreach pin [get_pins -hierarchical {*.u_macro/A_*}] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= 0.5} continue
+    if {$slew eq "" || $slew <= $sram_slew} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set name [get_full_name [get_cells -of_objects $driver]]
-      if {[lsearch {sg13g2_buf_1 sg13g2_buf_2} [get_property [get_cells $name] ref_name]] >= 0} {
+      set master [get_property [get_cells $name] ref_name]
+      if {[lsearch {sg13g2_buf_1 sg13g2_buf_2} $master] >= 0} {
         dict set weak_drivers $name 1
+      } elseif {![string match sg13g2_buf_* $master]} {
+        dict set gate_driven [get_full_name $pin] 1
       }
     }
   }
@@ -65,18 +71,23 @@ set strong [[ord::get_db] findMaster sg13g2_buf_4]
 foreach name [dict keys $weak_drivers] {
   [[ord::get_db_block] findInst $name] swapMaster $strong
 }
-puts "eco $corner $mode drivers of SRAM inputs over 0.5 ns made sg13g2_buf_4: [dict size $weak_drivers]"
+puts "eco $corner $mode drivers of SRAM inputs over $sram_slew ns made sg13g2_buf_4: [dict size $weak_drivers]"
+foreach pin [dict keys $gate_driven] {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -buffer_name sram_drive -net_name sram_drive
+}
+puts "eco $corner $mode SRAM inputs over $sram_slew ns behind a gate given sg13g2_buf_4: [dict size $gate_driven]"
 
 # HOLD INTO THE SRAMS
 # repair_timing mends only a few of the hold misses at the macros' data pins, and once it has run
 # the timer no longer reports the rest. Delay cells go in front of each such pin first, enough for
-# its miss at this corner.
+# its miss at this corner. A level whose fill costs more gives a larger margin.
 set step [dict get {slow 0.45 fast 0.2} $corner]
+set macro_margin [expr {[info exists ::env(ECO_MACRO_HOLD_MARGIN)] ? $::env(ECO_MACRO_HOLD_MARGIN) : 0.05}]
 set padded 0
-foreach end [expr {$mode eq "sram" ? {} : [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.05]}] {
+foreach end [expr {$mode eq "sram" ? {} : [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $macro_margin]}] {
   set pin [get_full_name [get_property $end endpoint]]
   if {![string match *.u_macro/* $pin]} continue
-  set count [expr {int(ceil((0.05 - [get_property $end slack]) / $step))}]
+  set count [expr {int(ceil(($macro_margin - [get_property $end slack]) / $step))}]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -buffer_name hold_pad -net_name hold_pad
     incr padded
