@@ -127,13 +127,17 @@ eco: $(ECO_DEF)
 # rounds come first and setup at the slow corner after them, since a hold round times one corner
 # and can spend the other's setup slack (run 011).
 ECO_ROUNDS := slow-shift fast-shift fast-func slow-func slow-sram
+ECO_MACRO_HOLD_MARGIN ?= 0.05
+ECO_SRAM_SLEW ?= 0.5
 
 $(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl flow/reset_release.tcl flow/wire_parasitics.tcl
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb
 	for round in $(ECO_ROUNDS); do \
 	  ECO_CORNER=$${round%-*} ECO_MODE=$${round#*-} ECO_ODB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(RESULTS)/5_4_eco.odb \
 	  ECO_DEF=$@ ECO_DRC=$(FLOW_WORK)/reports/ihp-sg13g2/jaufen_ifm/base/5_eco_$${round}_drc.rpt \
-	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/eco.tcl \
+	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
+	  ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/eco.tcl \
 	    > $(FLOW_WORK)/eco_$$round.log 2>&1 || { tail -30 $(FLOW_WORK)/eco_$$round.log; exit 1; }; \
 	  grep -hE "^eco|DRT-0199" $(FLOW_WORK)/eco_$$round.log | tail -5; \
 	done

@@ -21,7 +21,7 @@ HANDOFF_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 HANDOFF_SPARES := spare_(\d+)_(?:nand|nor|inv|mux|flop)_\d+
 HANDOFF_LIMITS := signoff/jaufen_ifm.limits.toml
 HANDOFF_REPORTS := jaufen_ifm_pins.csv jaufen_ifm_spares.csv jaufen_ifm_spare_map.png \
-  reports/ir.txt reports/ir_VDD.png reports/ir_VSS.png $(addprefix reports/timing/,$(HANDOFF_TIMING_REPORTS))
+  reports/ir.txt reports/ir_VDD.png reports/ir_VSS.png reports/power.txt $(addprefix reports/timing/,$(HANDOFF_TIMING_REPORTS))
 HANDOFF_FAILED := $(HANDOFF_WORK)/failed.txt
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_WORK)/6_final.odb \
   HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/jaufen_ifm_func_views.sdc $(LAYPNR) -exit -no_init -threads $(THREADS) \
@@ -33,10 +33,12 @@ HANDOFF_MAP_ARGS ?=
 .PHONY: handoff handoff-release handoff-eco handoff-level
 
 # Release 1.0's views in build/handoff, revision B's beside them in build/handoff_revb, with the
-# spares that the change used marked in its spare list and map.
+# spares that the change used marked in its spare list and map, and revision C's in
+# build/handoff_revc.
 handoff:
 	$(MAKE) --no-print-directory handoff-release
 	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory handoff-revc
 
 handoff-release:
 	$(MAKE) --no-print-directory handoff-level
@@ -68,7 +70,7 @@ handoff-level:
 	@# PIN LIST, SPARES, TIMING AND IR
 	@# Each report runs even when an earlier one failed, so that one run names every missing view.
 	@rm -f $(HANDOFF_FAILED); mkdir -p $(HANDOFF_DIR)/reports/timing
-	python3 scripts/pin_list.py --def $(HANDOFF_WORK)/6_final.def --lef $(HANDOFF_LEFS) --pins flow/pins.csv \
+	python3 scripts/pin_list.py --def $(HANDOFF_WORK)/6_final.def --lef $(HANDOFF_LEFS) --pins $(PINS) \
 	  --sdc $(HANDOFF_DIR)/jaufen_ifm_func.sdc --limits $(HANDOFF_LIMITS) --out $(HANDOFF_DIR)/jaufen_ifm_pins.csv \
 	  || echo "pin list (scripts/pin_list.py)" >> $(HANDOFF_FAILED)
 	python3 scripts/spare_list.py --def $(HANDOFF_WORK)/6_final.def --lef $(HANDOFF_LEFS) --pattern '$(HANDOFF_SPARES)' \
@@ -82,6 +84,8 @@ handoff-level:
 	python3 scripts/ir_map.py --run $(HANDOFF_SIGNOFF) --final-def $(HANDOFF_WORK)/6_final.def \
 	  --out $(HANDOFF_DIR)/reports/ir.txt --maps $(HANDOFF_DIR)/reports \
 	  || echo "IR report of $(HANDOFF_SIGNOFF), see the FAULT lines above" >> $(HANDOFF_FAILED)
+	python3 scripts/power_groups.py --run $(HANDOFF_SIGNOFF) --netlist $(FINAL_DIR)/6_final.v \
+	  > $(HANDOFF_DIR)/reports/power.txt || echo "power report of $(HANDOFF_SIGNOFF)" >> $(HANDOFF_FAILED)
 
 	@# MANIFEST
 	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --database $(FINAL_DIR)/6_final.odb --run $(HANDOFF_SIGNOFF) \

@@ -10,10 +10,20 @@ REVC_ROOT := build/revc
 REVC_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 800 -root_buf sg13g2_buf_16 -max_skew 0.3 \
   -max_slew 0.2 -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
 
+# The metal fill costs revision C's SRAM pins more than release 1.0's: a data pin that the ECO held
+# at 50 ps of hold read -2 ps at sign-off, and an enable behind a one-drive gate read 0.632 ns of
+# slew against 0.595 (run record of revision C).
+REVC_ECO_MARGINS := ECO_MACRO_HOLD_MARGIN=0.12 ECO_SRAM_SLEW=0.35
+
+# Release 1.0's own checks, and the equivalence of RTL, synthesis and placement, which release 1.0
+# runs in CI.
+REVC_OWN_CHECKS_DIR := build/signoff_checks_revc
+REVC_OWN_CHECKS = $(OWN_CHECKS) equiv
+
 REVC_VARS = DESIGN_JSON=$(ECO_DESIGN) REVISION=revc SYNTH_CLOCK_GATING=1 PINS=flow/pins_revc.csv \
   SYNTH_DIR=$(REVC_ROOT)/synth FLOW_WORK=$(REVC_ROOT)/flow EQ_DIR=$(REVC_ROOT)/eq CTS_ARGS="$(REVC_CTS_ARGS)" \
   SIGNOFF_CONFIG=signoff/jaufen_ifm_revc.toml SIGNOFF_DIR=build/signoff_revc SIGNOFF_LEVEL=jaufen_ifm_revc \
-  OWN_CHECKS_DIR=build/signoff_checks_revc \
+  OWN_CHECKS_DIR=$(REVC_OWN_CHECKS_DIR) OWN_CHECKS="$(REVC_OWN_CHECKS)" $(REVC_ECO_MARGINS) \
   SPARE_PATTERN='spare_(\d+)_(?:(?:nand|nor|inv|mux|flop)_\d+|clock_gate)'
 
 REVC_TARGETS := synth floorplan place cts route eco finish equiv early check-floorplan signoff-release \
@@ -41,3 +51,12 @@ revc-spare-gate-trial:
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/spare_gate_trial.tcl > $(REVC_TRIAL_DIR)/trial.log 2>&1; \
 	  status=$$?; grep -E "^(trial|FAULT|spare_gate_trial)" $(REVC_TRIAL_DIR)/trial.log || tail -20 $(REVC_TRIAL_DIR)/trial.log; \
 	  exit $$status
+
+# HAND-OFF
+.PHONY: handoff-revc
+
+handoff-revc: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory handoff-level $(REVC_VARS) HANDOFF_DIR=build/handoff_revc \
+	  HANDOFF_WORK=build/handoff_work_revc HANDOFF_SIGNOFF=build/signoff_revc \
+	  HANDOFF_TIMING=build/signoff_checks_revc/fill_timing HANDOFF_LIMITS=signoff/jaufen_ifm_revc.limits.toml \
+	  HANDOFF_SPARES='spare_(\d+)_(?:(?:nand|nor|inv|mux|flop)_\d+|clock_gate)'
