@@ -17,21 +17,6 @@ foreach lib $::env(SLOW_LIBS) {
 }
 read_def $def_path
 
-# SPARE CLUSTER GATES
-# An ECO that uses a spare flop opens its cluster's gate by moving the enable to the cluster's
-# tie-high net, so the spare flops are measured with every such gate open.
-set block [ord::get_db_block]
-set opened_gates 0
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_clock_gate$} [$inst getName] -> cluster]} continue
-  set enable [$inst findITerm GATE]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $enable disconnect
-  $enable connect [$block findNet spare_${cluster}_high]
-  $inst setDoNotTouch $kept
-  incr opened_gates
-}
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -70,6 +55,23 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 
+# SPARE CLUSTER GATES
+# An ECO that uses a spare flop opens its cluster's gate by moving the enable to the cluster's
+# tie-high net, so the spare flops are measured with every such gate open. The move comes after
+# the extraction, which refuses a pin on wires of another net; only the gate's enable, not its
+# clock path, sees the changed net.
+set block [ord::get_db_block]
+set opened_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_clock_gate$} [$inst getName] -> cluster]} continue
+  set enable [$inst findITerm GATE]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $enable disconnect
+  $enable connect [$block findNet spare_${cluster}_high]
+  $inst setDoNotTouch $kept
+  incr opened_gates
+}
 # SINKS
 # Every register clock pin and SRAM A_CLK that the clock reaches in this mode, through clock gates
 # and test muxes. Lockup latches and the spare flops count, because the tree drives them too.
@@ -84,7 +86,8 @@ foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"
 set latency {}
 set unreached {}
 dict for {name pin} $sinks {
-  if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} continue
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks] || [lsearch -exact [get_name $clocks] $clock] < 0} continue
   # Arrival of the rising source edge at the pin, whether it lands as a rise or a fall.
   with_output_to_variable arrivals { sta::report_arrival -digits 4 $name }
   set value ""
