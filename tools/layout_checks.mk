@@ -13,7 +13,7 @@ SPARE_MAP ?= $(LAYOUT_CHECKS_DIR)/spare_map
 IR_REPORT ?= $(SIGNOFF_DIR)/report.json
 LAYOUT_SCRIPT_ARGS = --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS)
 
-.PHONY: check-clock check-utilization check-decap check-spares check-ir bad-inputs
+.PHONY: check-clock check-clock-bad check-utilization check-decap check-spares check-ir bad-inputs
 
 # CLOCK INSERTION AND SKEW
 # The router's session prints its own progress first; only the script's report is shown, or the
@@ -28,6 +28,21 @@ check-clock:
 	if grep -q "^clock_latency: [0-9]* faults" $$log; then sed -n '/^clock_latency: /,$$p' $$log; \
 	else tail -n 20 $$log; echo "FAIL clock_latency: the script did not finish (log $$log)"; status=1; fi; \
 	exit $$status
+
+# The same check on a copy of the layout whose first spare cluster gate has lost its clock pin
+# must fail, by its three flops without a clock. Only a level with gated spare clusters has one.
+CLOCK_BAD_DIR ?= $(LAYOUT_CHECKS_DIR)/clock_bad
+
+check-clock-bad:
+	@grep -q "( spare_0_clock_gate CLK )" $(LAYOUT_DEF) || { echo "FAIL clock-bad: no gated spare cluster in $(LAYOUT_DEF)"; exit 1; }
+	@mkdir -p $(CLOCK_BAD_DIR)
+	sed 's/ ( spare_0_clock_gate CLK )//' $(LAYOUT_DEF) > $(CLOCK_BAD_DIR)/gate_unclocked.def
+	@if $(MAKE) --no-print-directory check-clock LAYOUT_DEF=$(CLOCK_BAD_DIR)/gate_unclocked.def \
+	    LAYOUT_CHECKS_DIR=$(CLOCK_BAD_DIR) > $(CLOCK_BAD_DIR)/check.log 2>&1; then \
+	  echo "FAIL clock-bad: the clock check passed with a spare gate unclocked"; exit 1; \
+	elif grep -q "^FAULT: 3 spare flops have no arrival" $(CLOCK_BAD_DIR)/check.log; then \
+	  grep "^FAULT" $(CLOCK_BAD_DIR)/check.log; echo "PASS clock-bad: the check fails on the unclocked spare flops"; \
+	else tail -5 $(CLOCK_BAD_DIR)/check.log; echo "FAIL clock-bad: the check failed, but not on the spare flops"; exit 1; fi
 
 # CORE UTILIZATION
 # Held on the synthesized netlist as at RTL freeze; the layout's own figure is reported beside it.

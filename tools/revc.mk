@@ -28,7 +28,7 @@ REVC_VARS = DESIGN_JSON=$(ECO_DESIGN) REVISION=revc SYNTH_CLOCK_GATING=1 PINS=fl
 
 REVC_TARGETS := synth floorplan place cts route eco finish equiv early check-floorplan signoff-release \
   signoff-summary check-clock check-utilization check-decap check-spares check-signal-layers check-ir \
-  check-fill-timing check-current-density check-reset-x check-scan
+  check-fill-timing check-current-density check-reset-x check-scan check-clock-bad power-groups power-groups-bad
 
 .PHONY: $(addprefix revc-,$(REVC_TARGETS))
 
