@@ -212,44 +212,54 @@ signoff-summary:
 # real folder with its inputs one level down. The first proof takes the reference and the inner
 # stages of synthesis, as gatesyn's help on ref shows. The second compares two netlists whose
 # registers keep their names, and settles in a few clocks. Its pads become buffers (eq_pads.py), so
-# that scan_en at 0 reaches the scan flops and leaves the lockup latches unread.
+# that scan_en at 0 reaches the scan flops and leaves the lockup latches unread. Another level
+# reuses both proofs with NETLIST, EQ_HINTS, RTL_FILES, PLACED_NETLIST and EQ_DIR of its own.
+EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_LIBS := [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]
-EQ_COMMON := echo "verilog_design1_top: 'jaufen_ifm'"; echo "verilog_design2_top: 'jaufen_ifm'"; \
+EQ_JOB := echo "verilog_design1_top: 'jaufen_ifm'"; echo "verilog_design2_top: 'jaufen_ifm'"; \
   echo "liberty_files: $(EQ_LIBS)"; echo "clock: ['clk_sample', 'mtx_clk', 'spi_sck']"; \
-  echo "constants: {scan_en: 0}"; echo "control_rule: off"; echo "threads: $(THREADS)"; \
-  echo "budget_wall_s: 1800"; echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"
-# The first proof's search on the same inputs, at 4 threads, either ends within two minutes or does
-# not end at all: 74, 80 and 113 s in three searches, and no answer in three others after 15 and 30
-# minutes, where two compare points of the diplexer's receive sum (rx_sum_q[23] and [24]) stayed
-# open (runs 017 to 019; at 1 thread no answer after 15 minutes). It gets 5 minutes a search and up
-# to eight searches, 40 minutes at the most.
-EQ_FIRST_BUDGET_S := 300
-EQ_FIRST_SEARCHES := 8
+  echo "constants: {scan_en: 0}"; echo "control_rule: off"; echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"
+EQ_COMMON := $(EQ_JOB); echo "threads: $(THREADS)"; echo "budget_wall_s: 1800"
 
-equiv: $(PLACED_DEF)
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/rtl_synth/in $(EQ_DIR)/synth_placed/in
+# The first proof puts the stage sums.v into the ladder ahead of cells.v and runs on one thread.
+# From the reference straight to the full-adder trees of cells.v, the top bits of the diplexer's
+# receive sum (rx_sum_q[23] and [24]) stayed open in every search on one thread and in about half
+# of those on four. With sums.v a search on one thread proves in about two minutes; on four threads
+# one search in three still left the same two bits open. A search that gives no answer fails.
+EQ_FIRST_BUDGET_S := 300
+
+.PHONY: equiv-synth equiv-placed
+
+equiv: equiv-synth equiv-placed
+
+equiv-synth: $(NETLIST)
+	rm -rf $(EQ_DIR)/rtl_synth && mkdir -p $(EQ_DIR)/rtl_synth/in
 	gatesyn ref --top jaufen_ifm $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(EQ_DIR)/rtl_synth/findings.txt \
 	  -o $(EQ_DIR)/rtl_synth/in/ref.v $(RTL_FILES) > $(EQ_DIR)/rtl_synth/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/rtl_synth/ref.log; exit 1; }
 	cp $(NETLIST) $(EQ_DIR)/rtl_synth/in/synth.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/rtl_synth/in/stages
+	cp -r $(EQ_HINTS) $(EQ_DIR)/rtl_synth/in/stages
+	@hints=$(EQ_DIR)/rtl_synth/in/stages/hints.lec; \
+	if ! grep -q '^guide sums ' $$hints; then \
+	  test -f $(EQ_DIR)/rtl_synth/in/stages/sums.v && grep -q '^guide cells ' $$hints \
+	    || { echo "equiv-synth: $(EQ_HINTS) has no sums.v or no guide from cells.v"; exit 1; }; \
+	  sed -i -e '/^middle cells /i middle sums sums.v jaufen_ifm' -e 's/^guide cells /guide sums cells /' $$hints; \
+	fi; grep '^guide ' $$hints
+	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  $(EQ_JOB); echo "threads: 1"; echo "budget_wall_s: $(EQ_FIRST_BUDGET_S)"; echo "mode: replace"; \
+	  echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['in/stages']"; } > $(EQ_DIR)/rtl_synth/job.yaml
+	cd $$(realpath $(EQ_DIR)/rtl_synth) && eqcheck --config job.yaml
+
+# The placed netlist comes from the placement step, which this target never starts.
+equiv-placed: $(NETLIST)
+	@test -f "$(PLACED_NETLIST)" || { echo "equiv-placed: no placed netlist $(PLACED_NETLIST)"; exit 1; }
+	rm -rf $(EQ_DIR)/synth_placed && mkdir -p $(EQ_DIR)/synth_placed/in
 	cp $(NETLIST) $(EQ_DIR)/synth_placed/in/synth.v
 	cp $(PLACED_NETLIST) $(EQ_DIR)/synth_placed/in/placed.v
 	python3 tools/eq_pads.py $(EQ_DIR)/synth_placed/in/synth.v $(EQ_DIR)/synth_placed/in/placed.v
-	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
-	  $(subst budget_wall_s: 1800,budget_wall_s: $(EQ_FIRST_BUDGET_S),$(EQ_COMMON)); echo "mode: replace"; echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "hints: ['in/stages']"; } > $(EQ_DIR)/rtl_synth/job.yaml
 	{ echo "input_paths: ['in/synth.v', 'in/placed.v']"; $(EQ_COMMON); echo "mode: settled"; } \
 	  > $(EQ_DIR)/synth_placed/job.yaml
-	@# A search that ends without an answer (exit 2) is started again, up to EQ_FIRST_SEARCHES in
-	@# all; a difference (exit 1) or a refused input fails at once, and only a proof passes.
-	cd $$(realpath $(EQ_DIR)/rtl_synth) && for attempt in $$(seq 1 $(EQ_FIRST_SEARCHES)); do \
-	  eqcheck --config job.yaml; status=$$?; \
-	  test $$status -ne 2 && exit $$status; \
-	  echo "equiv: search $$attempt of $(EQ_FIRST_SEARCHES) ended without an answer (exit 2)"; \
-	  cp report.json report_search_$$attempt.json; \
-	done; exit 2
 	cd $$(realpath $(EQ_DIR)/synth_placed) && eqcheck --config job.yaml
 
 # SIGN-OFF BEFORE ROUTING
