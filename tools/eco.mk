@@ -153,16 +153,28 @@ eco-equiv: $(ECO_NETLIST) $(ECO_FINAL_GDS)
 	if test $$status = 0; then echo "PASS eco-equiv: routed netlist equal to the synthesized patched RTL (settled, scan_en at 0)"; \
 	else echo "FAIL eco-equiv: the proof ended with exit $$status"; fi; exit $$status
 
-# The same proof on a copy of the routed netlist whose test-mode inputs of the change are tied low
-# must fail, since test_mode is a free input there. A real difference ends as exit 1 or, where no
-# register relation is found, exit 2; a refused input or a tool that could not run is no catch.
+# The same proof on a copy of the routed netlist with a planted difference must end on it, exit 1
+# with the port that shows it named in the report. A pass, no answer (exit 2), a refused input or a
+# proof that did not run fails the target. The read-back moved to bit 6 shows at spi_miso on the
+# first read of a register whose bits 6 and 7 differ. A hold taken from the live alarm ended as
+# exit 2 instead, since its difference needs LOG_FREEZE written and a loss alarm, and the search
+# found no trace that deep.
+ECO_EQ_BAD_CONNECTIONS ?= eco/readback_bit6.txt
+ECO_EQ_BAD_POINT ?= spi_miso
+ECO_EQ_BAD_DIR := build/eco/eq_bad
+ECO_EQ_BAD_REPORT := $(ECO_EQ_BAD_DIR)/proof/synth_final/report.json
+
 eco-equiv-bad: $(ECO_NETLIST) $(ECO_FINAL_GDS)
-	mkdir -p build/eco/eq_bad
-	python3 scripts/netlist_rewire.py $(ECO_FINAL_NETLIST) build/eco/eq_bad/unforced.v \
-	  --connections eco/capture_unforced.txt --cluster $(word 2,$(subst _, ,$(ECO_NEW_FLOPS)))
-	@if $(MAKE) --no-print-directory eco-equiv -o $(ECO_NETLIST) -o $(ECO_FINAL_GDS) ECO_EQ_DIR=build/eco/eq_bad/proof \
-	    ECO_EQ_CANDIDATE=build/eco/eq_bad/unforced.v > build/eco/eq_bad/proof.log 2>&1; then \
-	  echo "FAIL eco-equiv-bad: the proof passed with the test-mode inputs tied low"; exit 1; \
-	elif grep -q "Verdict: .*(exit [12])" build/eco/eq_bad/proof.log; then grep -m 1 "Verdict" build/eco/eq_bad/proof.log; \
-	  echo "PASS eco-equiv-bad: the proof fails on the doctored netlist"; \
-	else tail -5 build/eco/eq_bad/proof.log; echo "FAIL eco-equiv-bad: the proof did not run to a verdict"; exit 1; fi
+	rm -rf $(ECO_EQ_BAD_DIR) && mkdir -p $(ECO_EQ_BAD_DIR)
+	python3 scripts/netlist_rewire.py $(ECO_FINAL_NETLIST) $(ECO_EQ_BAD_DIR)/planted.v \
+	  --connections $(ECO_EQ_BAD_CONNECTIONS) --cluster $(word 2,$(subst _, ,$(ECO_NEW_FLOPS)))
+	@$(MAKE) --no-print-directory eco-equiv -o $(ECO_NETLIST) -o $(ECO_FINAL_GDS) ECO_EQ_DIR=$(ECO_EQ_BAD_DIR)/proof \
+	  ECO_EQ_CANDIDATE=$(ECO_EQ_BAD_DIR)/planted.v > $(ECO_EQ_BAD_DIR)/proof.log 2>&1 || true
+	@grep -h "Verdict" $(ECO_EQ_BAD_DIR)/proof.log | tail -n 1
+	@result=$$(python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  print(report['exit_code'], ' '.join(sorted({d['golden'] for d in report['comparison']['differences']})))" \
+	  $(ECO_EQ_BAD_REPORT) 2>/dev/null) || result="none"; \
+	set -- $$result; status=$$1; shift; \
+	if test "$$status" = 1 && echo " $$* " | grep -qF " $(ECO_EQ_BAD_POINT) "; then \
+	  echo "PASS eco-equiv-bad: the proof ends on the planted difference at $(ECO_EQ_BAD_POINT) (exit 1)"; \
+	else echo "FAIL eco-equiv-bad: the proof ended with exit $$status, differences at: $${*:-none}"; exit 1; fi
