@@ -248,7 +248,8 @@ equiv-synth: $(NETLIST)
 	fi; grep '^guide ' $$hints
 	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
 	  $(EQ_JOB); echo "threads: 1"; echo "budget_wall_s: $(EQ_FIRST_BUDGET_S)"; echo "mode: replace"; \
-	  echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['in/stages']"; } > $(EQ_DIR)/rtl_synth/job.yaml
+	  echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['in/stages']"; \
+	  sed -n 's/^# the job needs //p' $(EQ_DIR)/rtl_synth/in/stages/hints.lec; } > $(EQ_DIR)/rtl_synth/job.yaml
 	cd $$(realpath $(EQ_DIR)/rtl_synth) && eqcheck --config job.yaml
 
 # The placed netlist comes from the placement step, which this target never starts.

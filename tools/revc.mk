@@ -21,12 +21,13 @@ REVC_OWN_CHECKS_DIR := build/signoff_checks_revc
 REVC_OWN_CHECKS = $(OWN_CHECKS) equiv
 
 REVC_VARS = DESIGN_JSON=$(ECO_DESIGN) REVISION=revc SYNTH_CLOCK_GATING=1 PINS=flow/pins_revc.csv \
-  SYNTH_DIR=$(REVC_ROOT)/synth FLOW_WORK=$(REVC_ROOT)/flow EQ_DIR=$(REVC_ROOT)/eq CTS_ARGS="$(REVC_CTS_ARGS)" \
+  SYNTH_DIR=$(REVC_ROOT)/synth FLOW_WORK=$(REVC_ROOT)/flow EQ_DIR=$(REVC_ROOT)/eq EQ_HINTS=$(REVC_ROOT)/synth/hints \
+  CTS_ARGS="$(REVC_CTS_ARGS)" \
   SIGNOFF_CONFIG=signoff/jaufen_ifm_revc.toml SIGNOFF_DIR=build/signoff_revc SIGNOFF_LEVEL=jaufen_ifm_revc \
   OWN_CHECKS_DIR=$(REVC_OWN_CHECKS_DIR) OWN_CHECKS="$(REVC_OWN_CHECKS)" $(REVC_ECO_MARGINS) \
   SPARE_PATTERN='spare_(\d+)_(?:(?:nand|nor|inv|mux|flop)_\d+|clock_gate)'
 
-REVC_TARGETS := synth floorplan place cts route eco finish equiv early check-floorplan signoff-release \
+REVC_TARGETS := synth floorplan place cts route eco finish equiv equiv-synth equiv-placed early check-floorplan signoff-release \
   signoff-summary check-clock check-utilization check-decap check-spares check-signal-layers check-ir \
   check-fill-timing check-current-density check-reset-x check-scan check-clock-bad power-groups power-groups-bad
 
