@@ -36,7 +36,10 @@ CHECKS = {
                         "{faults} faults, synthesis at {synth}%"),
     "check-rerouted": (r"^rerouted_nets: (\d+) faults", [r"^(?P<text>nets rerouted: .*)"], "{text}"),
     "eco-equiv": (r"^(PASS|FAIL) eco-equiv\b", [r"^(?:PASS|FAIL) eco-equiv: (?P<text>.*)"], "{text}"),
+    "equiv": (r".*\] Verdict: \S+ \(exit (\d+)\)", [], "RTL to synthesis and synthesis to placement, both proved"),
 }
+# Checks whose log must hold this many result lines.
+RESULT_COUNTS = {"equiv": 2}
 IR_RAIL = re.compile(r"^(\S+)\s+\S+% +\S+ mV +(\S+)% ")
 
 
@@ -63,7 +66,7 @@ def judge(name, log_path, exit_path):
     if not results:
         return False, f"no result line (exit {status}, log {log_path})"
     outcomes = [passed(found) for found in results]
-    good = all(ok for ok, _ in outcomes)
+    good = all(ok for ok, _ in outcomes) and len(results) >= RESULT_COUNTS.get(name, 1)
 
     values = {"faults": outcomes[-1][1]}
     for pattern in figures:
@@ -82,6 +85,9 @@ def judge(name, log_path, exit_path):
     except KeyError:
         figure = results[-1].group(0)
         good = False
+    needed = RESULT_COUNTS.get(name, 1)
+    if len(results) < needed:
+        figure = f"{len(results)} of {needed} result lines"
     if not good or status != 0:
         faults = [line[len("FAULT: "):] for line in lines if line.startswith("FAULT: ")]
         bad = [found.group(0) for found, (ok, _) in zip(results, outcomes) if not ok]
