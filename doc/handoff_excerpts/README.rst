@@ -35,6 +35,14 @@ wrote all 13 views and every report, the timing reports of the filled database i
      - the manifest: its header and five of its 26 lines
      - ``scripts/manifest.py``
 
+The IR report and the current-density check of the hand-off count power over the whole workload
+run, the basis of runs up to 019. Run 020 measured the same layout again over the workload's
+steady-state window, which the locked limits now set, and ``ir_window.txt`` and
+``current_density_window.txt`` are the same scripts on that run (``build/signoff_win_rel10``, on
+run 019's build): 44.0 mW on each rail, drop 0.259% and 0.241%, and 0.539 of the current limit
+at worst, against 28.3 mW, 0.194% and 0.175%, and 0.356 over the whole run. Their voltage maps were
+not kept.
+
 The IR report and the current-density check read the sign-off run of run 012
 (``build/signoff_full``), which read the same layout as the hand-off: die 2,625 um, 351,966
 components and 46,916 nets in both.
@@ -73,4 +81,6 @@ views and every report.
      - the manifest: its header and five of its lines
      - ``scripts/manifest.py``
 
-The spare map of the same hand-off is ``doc/images/revb_spare_map.png``.
+The spare map of the same hand-off is ``doc/images/revb_spare_map.png``. ``revb/ir_window.txt``
+is revision B's IR report on the steady-state window (run 020, ``build/signoff_win_eco1``), with
+release 1.0's figures to the digits shown.

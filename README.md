@@ -97,7 +97,7 @@ Figures from run 019 unless a row names another source; runs 015, 016b, 017 and 
 | Test-mode capture | every scan flop as in release 1.0 | 5,206 flops equal in 8 seeds, LOG_FREEZE and the loss alarm set, a CTRL read loading | `make check-capture` |
 | Equivalence | routed netlist equal to the synthesized patched RTL | equal (settled mode, scan_en at 0) | `make eco-equiv` |
 | Untested faults | stated | 42 stuck-at faults on the hold path and the new flop's read-back, by the plan's rule (no ATPG run) | `runs/015_revision_b_eco.rst` |
-| Every release 1.0 target | as in the table below | met with release 1.0's figures: setup +0.201 ns, hold +0.052 ns, +0.029 and +0.071 ns with the fill, 54.43 mW, IR 0.242% and 0.219% at 1.25x, clock insertion 2.653 to 3.014 ns and skew 0.362 ns, decap 6.45%, DRC, LVS and antenna clean; 39,631 cells from the patched RTL; bench 12 entries (release 1.0's eight, and four that hold revision B's six runs), coverage 98.90% lines and 97.20% branches, mutants 28 of 30 and 20 of 20 | sign-off and own checks on revision B |
+| Every release 1.0 target | as in the table below | met with release 1.0's figures: setup +0.201 ns, hold +0.052 ns, +0.029 and +0.071 ns with the fill, 163.84 mW on the window (54.43 mW over the whole run), IR 0.324% and 0.301% at 1.25x on the window (0.242% and 0.219% over the whole run), worst current 0.539 of its limit (run 020), clock insertion 2.653 to 3.014 ns and skew 0.362 ns, decap 6.45%, DRC, LVS and antenna clean; 39,631 cells from the patched RTL; bench 12 entries (release 1.0's eight, and four that hold revision B's six runs), coverage 98.90% lines and 97.20% branches, mutants 28 of 30 and 20 of 20 | sign-off and own checks on revision B |
 
 ## Targets and results
 
@@ -110,7 +110,7 @@ Figures from run 014a unless a row names another source; runs 012, 013 and 016a 
 | Timing with the fill | closes on the filled database | +0.029 ns setup, +0.071 ns hold with every metal fill shape, the router's extraction | `make check-fill-timing` |
 | Asynchronous outputs (`irq`, `alarm_n`, `uart_tx`) | 5 ns from register to pin | met, +0.201 ns | sign-off `slack` |
 | Throughput | 1000 samples per 1000 cycles at `mrx_data` and `dac_data` | 1000 and 1000 | bench `workload`, sign-off `goals` |
-| Power | none | 54.4 mW on the bench's workload | sign-off `power` |
+| Power | none | 163.84 mW on the workload's steady-state window (pads 119.82 mW, core 44.02 mW; run 020); 54.43 mW counted over the whole workload run, the basis of runs 008 to 019, which is mostly table loads over SPI | sign-off `power` |
 | Outline | die at most 6,890,625 um2, fixed at RTL freeze | 2,625 um square, core 1,898.9 x 1,897.6 um | sign-off `goals`, `make check-floorplan` |
 | Core utilization | 52% as defined at RTL freeze | 52.03% (synthesized cells with the scan swap, plus macros, over the core); 54.53% routed, with tree, repair, spare and decap cells | `make check-utilization` |
 | Insertion delay from the pad | at most 3.5 ns | 2.653 to 3.014 ns | `make check-clock`, extracted wires |
@@ -119,8 +119,8 @@ Figures from run 014a unless a row names another source; runs 012, 013 and 016a 
 | Port budgets (ADC, DAC, modem, SPI) | as locked | met, port skew within its bars | sign-off `slack`, `clocks` |
 | Pin slew and load | Liberty limits | met (28 of 28) | sign-off `electrical` |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5; sign-off `routing` open (above) | `make check-signal-layers` |
-| Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | VDD 0.194%, VSS 0.176% at 1x; 0.242% and 0.219% at 1.25x | sign-off `ir`, `make check-ir` |
-| Current density | technology LEF limits at 1.25 times the workload | 0.356 of the limit at worst (Metal1 cell pins) | `make check-current-density` |
+| Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | on the window (run 020): VDD 0.259%, VSS 0.241% at 1x; 0.324% and 0.301% at 1.25x. Over the whole run: 0.194% and 0.176%; 0.242% and 0.219% | sign-off `ir`, `make check-ir` |
+| Current density | technology LEF limits at 1.25 times the workload | 0.539 of the limit at worst on the window (run 020), 0.356 over the whole run (Metal1 cell pins) | `make check-current-density` |
 | Decap | at least 6% of standard-cell area | 6.45% | `make check-decap` |
 | Spares | at least 1.5% of instances, no core point over 250 um | 2.26%, 77 clusters, farthest point 227.4 um | `make check-spares` |
 | Antenna, LVS | clean | clean (LVS 25 of 25 with the fill) | sign-off `antenna`, `lvs` |
@@ -153,6 +153,12 @@ Closed:
   input), its bench in CI, and its hand-off views.
 - Release 1.1, declared from run 019: one clean `make signoff` that rebuilt and signed off both
   levels, with every own check, and `make handoff` on its build.
+- The equivalence proof of the RTL against the synthesized netlist, which on the same inputs
+  either proved within two minutes or did not end (runs 016 to 019). The checker's path through
+  the stages of synthesis went from the RTL straight to the full-adder trees of the diplexer's
+  band sums, and there the top two bits of the receive sum stayed open. With the stage that still
+  holds the sums as words put ahead of the trees, and one thread, the proof ends in one search of
+  about two minutes, five runs in a row; `make equiv` no longer starts a search again.
 
 Open:
 
@@ -174,12 +180,6 @@ Open:
   verification notes give for each why no port or register can show it.
 - The current-density check judges metal that no shape of the layout holds (via-stack landings,
   pad metal) at the layer's minimum width.
-- The equivalence proof of the RTL against the synthesized netlist, on the same inputs, either
-  proves within two minutes or does not end, about half the time each (runs 016 to 019; two
-  compare points of the diplexer's receive sum stay open in the searches that do not end). CI at
-  9a663b4 failed on two such 30-minute searches. `make equiv` now gives it up to eight searches of
-  5 minutes, so CI may take up to 40 minutes longer, and fails if none proves; the cause inside the
-  search is not known.
 - Revision B's bench: LOG_FREEZE reading 0 in test mode cannot be seen at the pins, since the host
   interface does not work in test mode (the capture simulation shows it at gate level); the
   test-mode phase switches `test_mode` in mid-run, which the interface note takes as static; the
@@ -237,8 +237,7 @@ the reset and scan simulations, proves the placed netlist equal to the RTL, runs
 command's early checks on the placed DEF, and holds the placed design to the floorplan and scan
 rules. It prints `N passed, N failed` at the end; on a clean clone at commit 6c1dd21 it printed 9
 passed, 0 failed in 20 minutes, with revision B's bench runs taking 7 of them and the equivalence
-proofs 1. Where the first proof's search does not end, `make equiv` starts it again, up to eight
-searches of 5 minutes (see "Closed and open").
+proofs 1. The first proof now takes one search of about two minutes (see "Closed and open").
 
 `make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage saves
 a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds both
