@@ -222,12 +222,16 @@ EQ_JOB := echo "verilog_design1_top: 'jaufen_ifm'"; echo "verilog_design2_top: '
   echo "log_file: 'eqcheck.log'"
 EQ_COMMON := $(EQ_JOB); echo "threads: $(THREADS)"; echo "budget_wall_s: 1800"
 
-# The first proof puts the stage sums.v into the ladder ahead of cells.v and runs on one thread.
+# The first proof puts the stage sums.v into the ladder ahead of cells.v and runs on eight threads.
 # From the reference straight to the full-adder trees of cells.v, the top bits of the diplexer's
 # receive sum (rx_sum_q[23] and [24]) stayed open in every search on one thread and in about half
-# of those on four. With sums.v a search on one thread proves in about two minutes; on four threads
-# one search in three still left the same two bits open. A search that gives no answer fails.
+# of those on four. With sums.v a search on one thread proved in about two minutes on the machine
+# of runs 016 to 020, but on the machine of run 024 it gave no answer in 300 s twice in a row
+# (rx_sum_q[12] to [24] open); on eight threads it proved in 49 and 57 s and gave no answer once
+# in three, beside other jobs (run record of revision C). The proof is not yet one that ends every
+# time; CI lists it as a miss. A search that gives no answer fails.
 EQ_FIRST_BUDGET_S := 300
+EQ_FIRST_THREADS := 8
 
 .PHONY: equiv-synth equiv-placed
 
@@ -247,7 +251,7 @@ equiv-synth: $(NETLIST)
 	  sed -i -e '/^middle cells /i middle sums sums.v jaufen_ifm' -e 's/^guide cells /guide sums cells /' $$hints; \
 	fi; grep '^guide ' $$hints
 	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
-	  $(EQ_JOB); echo "threads: 1"; echo "budget_wall_s: $(EQ_FIRST_BUDGET_S)"; echo "mode: replace"; \
+	  $(EQ_JOB); echo "threads: $(EQ_FIRST_THREADS)"; echo "budget_wall_s: $(EQ_FIRST_BUDGET_S)"; echo "mode: replace"; \
 	  echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['in/stages']"; \
 	  sed -n 's/^# the job needs //p' $(EQ_DIR)/rtl_synth/in/stages/hints.lec; } > $(EQ_DIR)/rtl_synth/job.yaml
 	cd $$(realpath $(EQ_DIR)/rtl_synth) && eqcheck --config job.yaml
