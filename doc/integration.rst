@@ -156,6 +156,32 @@ southwest corner. The 84 pads are 64 signal pads, 6 VDD, 6 VSS, 4 IOVDD and 4 IO
      - 4 and 4
      - pad ring supply
 
+Revision C (release 2.0) puts the 24 data outputs of ``mrx_data`` and ``dac_data`` and the
+forwarded clocks ``mrx_clk`` and ``dac_clk`` on ``sg13g2_IOPadOut16mA`` instead, which cuts the
+pads' internal power in the peak window from 37.4 to 11.2 mW (runs 020 and 024). Its pad table is then 3 ``sg13g2_IOPadOut30mA``
+(``irq``, ``alarm_n``, ``uart_tx``) and 27 ``sg13g2_IOPadOut16mA``, on the same sites. The board
+sees slower edges on those 26 pins. From the kit's Liberty, into 10 pF with a 0.1 ns input slew:
+
+.. list-table:: Output pads of ``mrx_data``, ``dac_data``, ``mrx_clk`` and ``dac_clk``
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.0 and 1.1, 30 mA: delay / transition, rise and fall
+     - Release 2.0, 16 mA: delay / transition, rise and fall
+   * - slow (1.08 V, IOVDD 3.0 V, 125 C)
+     - 4.11 and 3.91 ns / 2.44 and 2.54 ns
+     - 4.27 and 4.05 ns / 3.75 and 3.55 ns
+   * - typical (1.2 V, 3.3 V, 25 C)
+     - 2.54 and 2.19 ns / 1.62 and 1.67 ns
+     - 2.60 and 2.26 ns / 2.45 and 2.26 ns
+   * - fast (1.32 V, 3.6 V, -40 C)
+     - 1.83 and 1.46 ns / 1.18 and 1.22 ns
+     - 1.84 and 1.50 ns / 1.73 and 1.61 ns
+
+Data and clock of each bus pass alike pads, so the timing at the receiver's pins stays within the
+locked budgets. A board whose receivers need sharper edges than 3.8 ns into 10 pF at the slow
+corner should keep its trace load lower.
+
 Every pad has a 70 x 70 um bond pad on its outer edge, and the chip's ports are these bond pads
 on TopMetal2. Their positions are in the LEF abstract that ``make handoff`` writes,
 ``build/handoff/jaufen_ifm.lef``, with one pin rectangle for each signal pad and one for each pad
@@ -172,24 +198,42 @@ one VSS on the north and south. They feed the pad ring's core rails, which are s
 core ring at every pad slot. The IR-drop analysis places its feed points on the straps beside
 each of the twelve pads, so its figures hold only with all of them bonded.
 
-.. list-table:: Core supply, run 012 (sign-off ``ir`` and ``power``)
+Power is counted over the steady-state window of the bench's workload run, 2,637,600 to
+2,842,400 ns, which carries the peak traffic. Runs up to 019 counted it over the whole run, which
+is mostly table loads over SPI; those figures are given beside the window's.
+
+.. list-table:: Core supply (sign-off ``ir`` and ``power``)
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Result
-   * - Power on the bench's peak workload
+     - Releases 1.0 and 1.1, window (run 020)
+     - Releases 1.0 and 1.1, whole run (run 012)
+     - Release 2.0, window (run 024)
+   * - Power on the peak workload
      - none
+     - 163.84 mW, pads 119.82 mW
      - 54.4 mW
+     - 133.07 mW, pads 93.69 mW
    * - Static drop at the workload's power
      - 1.6% a rail
+     - VDD 0.259%, VSS 0.241%
      - VDD 0.194%, VSS 0.175%
+     - VDD 0.235%, VSS 0.197%
    * - Static drop at 1.25 times that power
      - 2% a rail
-     - VDD 0.242%, VSS 0.219% (``make check-ir``)
+     - VDD 0.324%, VSS 0.301%
+     - VDD 0.242%, VSS 0.219%
+     - VDD 0.294%, VSS 0.246% (``make check-ir``)
+   * - Worst current against its limit at 1.25 times that power
+     - 1
+     - 0.539
+     - 0.356
+     - 0.476 (``make check-current-density``)
 
 The pads' own current and the IOVDD and IOVSS nets are not part of that analysis. The hand-off's
-IR report maps the drop at each cell's supply pin at the workload's power (run 012, VDD first):
+IR report maps the drop at each cell's supply pin at the workload's power (run 012, over the whole
+workload run, VDD first):
 
 .. image:: images/ir_VDD.png
 
@@ -226,7 +270,8 @@ Clocks and pin timing
      - 50 MHz
      - ``clk_sample`` divided by two, 1 during even cycles from cycle 0
 
-Both forwarded clocks leave through 30 mA pads like their data. ``dac_clk`` is the sample clock
+Both forwarded clocks leave through pads like their data's, 30 mA in releases 1.0 and 1.1 and 16 mA
+in release 2.0. ``dac_clk`` is the sample clock
 passed through a mux cell with the clock on its select, so it runs whenever ``clk_sample`` runs,
 reset included. ``mrx_clk`` comes from a divide-by-two flop on the
 ``clk_sample`` leaf that also clocks the ``mrx_data`` flops, and it is held low while the
