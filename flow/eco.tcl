@@ -97,8 +97,10 @@ puts "eco $corner $mode delay cells before macro pins: $padded"
 
 # REPAIR
 # The metal fill goes in after the ECO and costs setup paths up to 53 ps at the slow corner
-# (run 011), so setup is repaired with that much margin and a little more.
-set setup_margin 0.08
+# (run 011), so setup is repaired with that much margin and a little more. A level whose fill
+# costs more gives a larger margin.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.08}]
+puts "eco $corner $mode setup margin $setup_margin ns"
 # Slews are repaired 15% under their limits: sign-off's extraction read 0.630 ns at two SRAM data
 # pins that this session saw at 0.610 against 0.595 (run 009).
 if {$mode eq "func" && $corner eq "slow"} {
