@@ -128,6 +128,7 @@ eco: $(ECO_DEF)
 # and can spend the other's setup slack (run 011).
 ECO_ROUNDS := slow-shift fast-shift fast-func slow-func slow-sram
 ECO_MACRO_HOLD_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.08
 ECO_SRAM_SLEW ?= 0.5
 
 $(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl flow/reset_release.tcl flow/wire_parasitics.tcl
@@ -135,7 +136,7 @@ $(ECO_DEF): $(ROUTED_DEF) flow/eco.tcl flow/reset_release.tcl flow/wire_parasiti
 	for round in $(ECO_ROUNDS); do \
 	  ECO_CORNER=$${round%-*} ECO_MODE=$${round#*-} ECO_ODB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(RESULTS)/5_4_eco.odb \
 	  ECO_DEF=$@ ECO_DRC=$(FLOW_WORK)/reports/ihp-sg13g2/jaufen_ifm/base/5_eco_$${round}_drc.rpt \
-	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
+	  ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SRAM_SLEW=$(ECO_SRAM_SLEW) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/eco.tcl \
 	    > $(FLOW_WORK)/eco_$$round.log 2>&1 || { tail -30 $(FLOW_WORK)/eco_$$round.log; exit 1; }; \

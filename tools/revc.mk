@@ -12,8 +12,10 @@ REVC_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 800 -root_buf
 
 # The metal fill costs revision C's SRAM pins more than release 1.0's: a data pin that the ECO held
 # at 50 ps of hold read -2 ps at sign-off, and an enable behind a one-drive gate read 0.632 ns of
-# slew against 0.595 (run record of revision C).
-REVC_ECO_MARGINS := ECO_MACRO_HOLD_MARGIN=0.12 ECO_SRAM_SLEW=0.35
+# slew against 0.595 (run record of revision C). The fill also cost revision C's worst setup path
+# 0.141 ns at the slow corner on the router's extraction, where release 1.0's lost up to 53 ps, and
+# left it 24 ps short (run 024): setup is repaired to 0.25 ns, the fill's cost and the 0.10 ns goal.
+REVC_ECO_MARGINS := ECO_MACRO_HOLD_MARGIN=0.12 ECO_SRAM_SLEW=0.35 ECO_SETUP_MARGIN=0.25
 
 # Release 1.0's own checks, and the equivalence of RTL, synthesis and placement, which release 1.0
 # runs in CI.
