@@ -357,9 +357,8 @@ Before and after, on the same window: pad internal power 37.37 to 11.23 mW, the 
 
 The filled-database check reads the router's extraction with every fill shape (395.78 pF of wire
 without the fill, 420.79 pF with it); its worst path lost 0.141 ns to the fill at the slow corner
-and ends 24 ps short, where release 1.0's layout keeps +0.029 ns. No ECO on the routed database
-was made for it in this session, so revision C is not signed off and release 2.0 is not declared.
-The trial ECO on a gated spare flop was not run again on run 024's database.
+and ends 24 ps short, where release 1.0's layout keeps +0.029 ns. Run 024 therefore did not
+sign off revision C. The ECO that mends this follows below (run 025).
 
 The first equivalence proof on this machine
 -------------------------------------------
@@ -371,3 +370,51 @@ alone, each with ``rx_sum_q[12]`` to ``[24]`` open after 292 s ("ladder: budget-
 compare points are not decided: _3352_[23]@1, _3352_[24]@1"). The same job on eight threads
 then proved in 48.7 s and 56.7 s; ``tools/flow.mk`` now gives the first proof eight threads.
 Revision C's proofs passed in run 024 at one thread.
+
+Setup margin for the fill
+-------------------------
+
+The ECO repairs setup at the slow corner in the functional mode to a margin, 0.08 ns, chosen for
+release 1.0's fill, which cost its paths up to 53 ps (run 011). Revision C's fill cost its worst path
+0.141 ns (run 024). The margin is now a setting of each level
+(``ECO_SETUP_MARGIN``), 0.08 ns for releases 1.0 and 1.1 as before and 0.25 ns for revision C,
+which is the 0.141 ns that the fill cost and the 0.10 ns setup goal. Nothing else changed.
+
+Revision C's layout was built again from its synthesis to its filled GDS in ``build/revc`` at
+commit c376817 (``make revc-route``, then ``make revc-finish``). The slow functional round read::
+
+   eco slow func before setup wns -0.134 tns -0.134
+   eco slow func setup margin 0.25 ns
+   [INFO RSZ-0051] Resized 21 instances: 21 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   eco slow func after setup wns 0.202 tns 0.000
+   eco slow func after hold wns 0.278 tns 0.000
+
+The path that stays under the margin is ``alarm_n``, an output whose slack is set by its pad and
+its output delay, and which no resizing in the core moves. ``make revc-check-fill-timing`` on the
+new layout then passed::
+
+   mode   corner    setup   filled   change     hold   filled   change
+   func   slow     +0.202   +0.178   -0.024   +0.278   +0.256   -0.022
+   func   fast     +2.696   +2.671   -0.025   +0.101   +0.101   +0.000
+   shift  slow    +10.789  +10.706   -0.083   +0.278   +0.256   -0.022
+   shift  fast    +13.201  +13.172   -0.029   +0.101   +0.101   +0.000
+   bist   slow     +0.202   +0.178   -0.024   +0.278   +0.256   -0.022
+   bist   fast     +2.696   +2.671   -0.025   +0.101   +0.101   +0.000
+   capacitance: 46191 nets, 395.57 pF without the fill, 420.57 pF with it; 44715 nets gain
+   PASS fill_timing: worst setup +0.178 ns (bist slow), worst hold +0.101 ns (bist fast) with the fill, 0 faults
+
+The worst path with the fill is now ``rx_sum_q[24]`` of the diplexer, at +0.345 ns without the
+fill and +0.178 ns with it. ``signoff run --only slack,clocks,electrical`` on the new final DEF
+passed all three, with setup +0.2017 ns and hold +0.0463 ns, as in run 024.
+
+The trial ECO on a gated spare flop ran again on this routed database and gave the figures of
+attempt D::
+
+   trial cluster 24: spare_24_clock_gate/GATE moved from spare_24_low to spare_24_high
+   trial tree: 1108 cells, 5645 sinks, 51224 placed cells but fill
+   trial arrival spare_24_flop_0/CLK 2.240 ns
+   trial clock: 4907 sinks, insertion 2.028 to 2.543 ns, skew 0.515 ns
+   trial router markers: 0
+   spare_gate_trial: 0 faults
+
