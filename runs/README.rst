@@ -233,17 +233,54 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 753,787
+   * - 020 both releases' power and IR on the peak window
+     - de7e1d6 with the limits of 85477d8, layouts of run 019
+     - ``signoff run --only power,ir --record`` on each level; ``power_mw`` 163.84
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 021 revision C, development builds A to D
+     - a591784 to 9901ad2
+     - revision C to filled GDS, ``signoff run --only power,slack,clocks,electrical``
+     - +0.202 (sign-off, D)
+     - 0
+     - +0.046 (fast, D)
+     - 0
+     - 0 (router)
+     - not read
+   * - 022 and 023 revision C sign-off, clean ``make signoff``
+     - not kept
+     - cut off when the machine stopped; no figure kept
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 024 three levels from a clean checkout
+     - f75546c
+     - ``make signoff --record``: release 1.0 and revision B as 019; revision C OPEN (routing) with ``check-fill-timing`` failing
+     - +0.202 (sign-off); -0.024 (flow, with the fill)
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+     - not read
 
 ``signoff.csv`` holds the main figures of release 1.0 from run 016a (equal to those of runs 012 to 014a) and of revision B
 (``jaufen_ifm_eco1``) from run 016b, written by ``signoff run --record``; sign-off's
 ``record`` check compares later runs with it. Runs 017 to 019 measured the same figures and left
-the file unchanged.
+the file unchanged. Run 020 wrote both releases' ``power_mw`` on the peak window, and run 024
+revision C's (``jaufen_ifm_revc``) rows.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks
 on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
 ``009_eco_with_wires.rst``, ``010_final_signoff.rst``, ``011_filled_timing.rst``,
 ``012_release.rst``, ``013_release_repeat.rst``, ``014_new_machine_and_extra_rules.rst``,
-``015_revision_b_eco.rst``, ``016_both_levels.rst`` and ``017_release_1_1.rst`` (runs 017 to
-019). The flow keeps every run's logs under
+``015_revision_b_eco.rst``, ``016_both_levels.rst``, ``017_release_1_1.rst`` (runs 017 to
+019), ``020_power_window.rst`` and ``021_revision_c.rst`` (runs 021 to 025). The flow keeps every run's logs under
 ``build/``, which is not committed.
