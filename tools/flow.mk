@@ -223,16 +223,16 @@ EQ_JOB := echo "verilog_design1_top: 'jaufen_ifm'"; echo "verilog_design2_top: '
   echo "log_file: 'eqcheck.log'"
 EQ_COMMON := $(EQ_JOB); echo "threads: $(THREADS)"; echo "budget_wall_s: 1800"
 
-# The first proof puts the stage sums.v into the ladder ahead of cells.v and runs on eight threads.
-# From the reference straight to the full-adder trees of cells.v, the top bits of the diplexer's
-# receive sum (rx_sum_q[23] and [24]) stayed open in every search on one thread and in about half
-# of those on four. With sums.v a search on one thread proved in about two minutes on the machine
-# of runs 016 to 020, but on the machine of run 024 it gave no answer in 300 s twice in a row
-# (rx_sum_q[12] to [24] open); on eight threads it proved in 49 and 57 s and gave no answer once
-# in three, beside other jobs (run record of revision C). The proof is not yet one that ends every
-# time; CI lists it as a miss. A search that gives no answer fails.
+# The first proof leaves the stage filled.v out of the copied ladder. In filled.v each constant
+# product of the diplexer's band sums is a sum of its own, and merged.v joins them into one heap a
+# band, with differences shared across taps. The search split that step by those sums, proved the
+# receive sum's low bits first and left rx_sum_q[23] and [24] to a case split that one thread did
+# not finish in 120 s. Which path it took hung on the time each step was given. From words.v, where
+# the products are still whole, the step to merged.v is one word-level proof. Five runs in a row on
+# 2026-12-22 (run record of revision C): proved on one thread in 69 to 81 s. A search that gives no
+# answer fails.
 EQ_FIRST_BUDGET_S := 300
-EQ_FIRST_THREADS := 8
+EQ_FIRST_THREADS := 1
 
 .PHONY: equiv-synth equiv-placed
 
@@ -245,12 +245,8 @@ equiv-synth: $(NETLIST)
 	  || { tail -20 $(EQ_DIR)/rtl_synth/ref.log; exit 1; }
 	cp $(NETLIST) $(EQ_DIR)/rtl_synth/in/synth.v
 	cp -r $(EQ_HINTS) $(EQ_DIR)/rtl_synth/in/stages
-	@hints=$(EQ_DIR)/rtl_synth/in/stages/hints.lec; \
-	if ! grep -q '^guide sums ' $$hints; then \
-	  test -f $(EQ_DIR)/rtl_synth/in/stages/sums.v && grep -q '^guide cells ' $$hints \
-	    || { echo "equiv-synth: $(EQ_HINTS) has no sums.v or no guide from cells.v"; exit 1; }; \
-	  sed -i -e '/^middle cells /i middle sums sums.v jaufen_ifm' -e 's/^guide cells /guide sums cells /' $$hints; \
-	fi; grep '^guide ' $$hints
+	sed -i '/^stage\tfilled\t/d' $(EQ_DIR)/rtl_synth/in/stages/ladder.txt
+	@echo "ladder:" $$(sed -n 's/^stage\t\([^\t]*\)\t.*/\1/p' $(EQ_DIR)/rtl_synth/in/stages/ladder.txt)
 	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
 	  $(EQ_JOB); echo "threads: $(EQ_FIRST_THREADS)"; echo "budget_wall_s: $(EQ_FIRST_BUDGET_S)"; echo "mode: replace"; \
 	  echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['in/stages']"; \
