@@ -371,6 +371,57 @@ compare points are not decided: _3352_[23]@1, _3352_[24]@1"). The same job on ei
 then proved in 48.7 s and 56.7 s; ``tools/flow.mk`` now gives the first proof eight threads.
 Revision C's proofs passed in run 024 at one thread.
 
+The first equivalence proof, ended every time
+---------------------------------------------
+
+The checker climbs every stage that synthesis lists in ``ladder.txt``, and the guide line of
+``hints.lec``, where ``sums.v`` had been put, was searched only after the ladder had failed, so
+``sums.v`` never reached the failing step. In verbose logs the open points always came from the
+step from ``filled.v`` to ``merged.v``. In ``filled.v`` each constant product of the diplexer's
+three band sums is a small sum of its own, and ``merged.v`` joins them into one heap a band with
+differences shared across taps. The search split that step by the small sums, proved
+``rx_sum_q[12]`` to ``[22]`` within its time box and left ``[23]`` and ``[24]`` to a case split
+that one thread did not finish in about 120 s. Whether it went that way hung on the time each step
+was given: the same job with a 900 s budget kept the whole word open, proved it at once and passed
+in 117 s. From ``words.v``, where the products are still whole, the step to ``merged.v`` proves as
+one sum in about 30 s.
+
+``make equiv-synth`` now drops ``filled.v`` from its copy of the ladder and runs on one thread
+with the 300 s budget (commit 68fd3a4). The reference, the netlist (md5 e6a525c5...), the compare
+points and the other job keys are unchanged. Before the change the failure came back twice on one
+thread and once on four. After it, five runs in a row, each with ``build/eq`` removed first and
+beside a layout run (load 3.5 to 4.6):
+
+.. list-table:: ``make equiv-synth`` on release 1.0's netlist, one thread, 300 s budget
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Result
+   * - 1
+     - 74.5 s
+     - proved
+   * - 2
+     - 74.0 s
+     - proved
+   * - 3
+     - 81.1 s
+     - proved
+   * - 4
+     - 74.5 s
+     - proved
+   * - 5
+     - 69.0 s
+     - proved
+
+Five more after a fresh synthesis proved in 71.8 to 78.2 s, three side by side in about 74 s
+each, and a 120 s budget in 76 s. With a 20 s budget the proof gave no answer and make exited 2,
+so a search that does not end still fails. Revision C's stages have the same ladder, and
+``make revc-equiv-synth`` proved in 80 s and 71 s on one thread. The fix steers a heuristic
+search: a synthesis that shapes its stages otherwise could bring the split back, and it would
+show as a failed proof. ``make eco-equiv-bad`` uses the shared job keys, which are unchanged, and
+was not run again for this change.
+
 Setup margin for the fill
 -------------------------
 
