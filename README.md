@@ -234,7 +234,8 @@ reports of the filled database; and a manifest with each view's size, checksum, 
 None of them is committed; excerpts are in `doc/handoff_excerpts`, and `doc/integration.rst`
 describes their use. The same views of revision B go to `build/handoff_revb`, from its own
 database, sign-off run and filled-database timing, with the 12 spares that it used marked in its
-spare list and map.
+spare list and map, and those of revision C to `build/handoff_revc`, with its 16 mA pads in the pin
+list and the spare clusters' clock gates in the spare list.
 
 ## Layout of the repository
 
@@ -267,22 +268,24 @@ compares them with the committed ones, runs the sign-off command's lock, design 
 release 1.0 and revision B's bench runs on its patched copy, synthesizes and places the chip, runs
 the reset and scan simulations, proves the placed netlist equal to the RTL, runs the sign-off
 command's early checks on the placed DEF, and holds the placed design to the floorplan and scan
-rules. It prints `N passed, N failed, N listed misses` at the end (the first equivalence proof is a listed miss, above); on a clean clone at commit 6c1dd21 it printed 9
-passed, 0 failed in 20 minutes, with revision B's bench runs taking 7 of them and the equivalence
-proofs 1. The first proof now takes one search of about two minutes (see "Closed and open").
+rules, and takes revision C through synthesis, placement, both equivalence proofs, the early
+sign-off and the floorplan rules. It prints `N passed, N failed` at the end; on a clean checkout of
+commit 956fd05 it printed 13 passed, 0 failed in 17 minutes, beside a layout run; the two
+proofs of `make equiv` took 62 s and revision C's 64 s.
 
 `make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage saves
-a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds both
-levels and signs off each: release 1.0 to its filled GDS, the sign-off command into
+a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds all
+three levels and signs off each: release 1.0 to its filled GDS, the sign-off command into
 `build/signoff_full` and every own check into `build/signoff_checks`; then revision B (`make
 eco-layout`, `make eco-synth`), the command on `signoff/jaufen_ifm_eco1.toml` into
-`build/signoff_eco1` and its own checks into `build/signoff_checks_eco1`. Add
+`build/signoff_eco1` and its own checks into `build/signoff_checks_eco1`; then revision C from its
+synthesis to its filled GDS in `build/revc`, the command on `signoff/jaufen_ifm_revc.toml` into
+`build/signoff_revc` and release 1.0's own checks with the equivalence proofs into
+`build/signoff_checks_revc`. Add
 `SIGNOFF_ARGS=--record` to record the figures in `runs/signoff.csv`. It ends with one line per check
 and one verdict line per level, and fails on any failed check that `signoff/pending` does not list.
-Run 018 took 4 minutes to release 1.0's GDS, 33 in its command and 1 in its own checks, 2 for
-revision B's layout and synthesis, 40 in revision B's command and 2 in its own checks: 81 minutes
-in all; run 019, beside CI and other jobs, took 106. `make
-handoff` follows it, for both levels. Both first run `make python-packages`, which installs NumPy
+RUN025_TIME `make
+handoff` follows it, for the three levels. Both first run `make python-packages`, which installs NumPy
 and matplotlib from PyPI where they are missing. `make drc-extra` runs the design-rule check alone
 with the kit's extra rules, which the other runs leave out at this size; on 8 cores it took 2 h 52
 min in run 014b. `make bench-revb` runs revision B's bench, coverage and mutants alone; CI runs its
