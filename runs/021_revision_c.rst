@@ -5,9 +5,10 @@ Revision C is built from revision B's patched RTL in ``build/revc`` (``make revc
 record covers its development builds (run 021, attempts A to D, each a full build from the clock
 tree to the filled GDS with ``make revc-finish``, judged by ``signoff run --only
 power,slack,clocks,electrical`` on its final DEF), the trial ECO on a gated spare flop, and its
-whole sign-off in run 024, the clean ``make signoff`` of all three levels. Runs 022 (revision C's
-sign-off alone) and 023 (a clean ``make signoff``) were cut off when their machine stopped, and no
-figure here comes from them. Every build ran at 8 layout threads.
+whole sign-off in run 024, the clean ``make signoff`` of all three levels, the ECO margin that
+mended its filled-database timing, and run 025, the clean ``make signoff`` that declares release
+2.0. Runs 022 (revision C's sign-off alone) and 023 (a clean ``make signoff``) were cut off when
+their machine stopped, and no figure here comes from them. Every build ran at 8 layout threads.
 
 The first tree of release 1.0
 -----------------------------
@@ -468,4 +469,76 @@ attempt D::
    trial clock: 4907 sinks, insertion 2.028 to 2.543 ns, skew 0.515 ns
    trial router markers: 0
    spare_gate_trial: 0 faults
+
+Sign-off of all three levels, run 025
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit c376817 with an empty
+``build/``, 17:13 to 19:30 UTC (2 h 17 min, CI and the equivalence work beside it), ended with exit
+0 and these lines::
+
+   jaufen_ifm: SIGNOFF OPEN jaufen_ifm (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
+   jaufen_ifm_eco1: SIGNOFF OPEN jaufen_ifm_eco1 (not signed off): 27 passed; open: equiv, routing, goals; not applicable: rebuilt, levels, faults, record; own checks pass
+   jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
+
+Release 1.0's final DEF (md5 26f36fb8...) and revision B's (f9c8b580...) are byte for byte those of
+runs 019 and 024, with the same figures and verdicts. Revision C's final DEF (md5 1dba7a27...) is
+the one built at the same commit in ``build/revc`` above. Its command passed every check but the
+bond-pad ``routing`` row, and all 12 of its own checks passed::
+
+   PASS  check-clock            insertion 2.054 to 2.567 ns, skew 0.512 ns
+   PASS  check-utilization      51.95% at freeze definition, 54.28% routed
+   PASS  check-decap            decap 6.44% of standard-cell area
+   PASS  check-spares           1155 spares, 2.46%, farthest core point 226.9 um
+   PASS  check-signal-layers    761349 wire segments of 46192 signal nets, all on Metal1 to Metal5
+   PASS  check-ir               VDD 0.294%, VSS 0.246% at 1.25 times the workload
+   PASS  check-fill-timing      worst setup +0.178 ns (bist slow), worst hold +0.101 ns (bist fast) with the fill, 0 faults
+   PASS  check-current-density  current_density: 0 faults
+   PASS  check-reset-x          3 of 3 designs known after reset
+   PASS  check-scan             5207 scan flops on 8 chains, shifted
+   PASS  check-floorplan        0 faults, synthesis at 51.95%
+   PASS  equiv                  RTL to synthesis and synthesis to placement, both proved
+
+.. list-table:: Revision C, run 024 and run 025
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Run 024
+     - Run 025
+   * - ``power_mw`` on the window
+     - at most 140.0 mW
+     - 133.07 mW
+     - 133.07 mW (pads 93.69 mW)
+   * - core, ``power_mw - pad_power_mw``
+     - at most 42.0 mW
+     - 39.38 mW
+     - 39.37 mW
+   * - setup slack, sign-off
+     - at least 0.10 ns
+     - +0.202 ns
+     - +0.202 ns (``alarm_n``, func and bist, slow)
+   * - hold slack, sign-off
+     - at least 0
+     - +0.046 ns
+     - +0.046 ns (func and bist, fast)
+   * - filled-database timing, setup and hold
+     - at least 0
+     - -0.024 ns, +0.101 ns
+     - +0.178 ns, +0.101 ns
+   * - standard-cell area
+     -
+     - 744,686 um2
+     - 744,750 um2
+   * - worst current against its limit at 1.25x
+     - 1
+     - 0.476
+     - 0.476 (Metal1 cell pins)
+
+Every other figure of run 024 above stands unchanged in run 025, but the signal-layer count
+(760,991 segments in run 024). ``make revc-power-groups`` on run
+025's sign-off folder gave the table of run 024 to the digits shown, but the core at 39.37 mW.
+Revision C's first equivalence proof ran with the recipe of c376817 (eight threads, ``sums.v`` in
+the ladder) and proved in 47 s; the recipe that replaced it proved revision C's netlist in 80 s and
+71 s on one thread, outside this run.
 
