@@ -269,12 +269,21 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - not read
+   * - 025 three levels from a clean checkout: release 2.0
+     - c376817
+     - ``make signoff --record`` exit 0: release 1.0 and revision B as 019; revision C OPEN (routing), own checks 12 of 12
+     - +0.202 (sign-off); +0.178 (flow, with the fill)
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 744,750
 
 ``signoff.csv`` holds the main figures of release 1.0 from run 016a (equal to those of runs 012 to 014a) and of revision B
 (``jaufen_ifm_eco1``) from run 016b, written by ``signoff run --record``; sign-off's
 ``record`` check compares later runs with it. Runs 017 to 019 measured the same figures and left
-the file unchanged. Run 020 wrote both releases' ``power_mw`` on the peak window, and run 024
-revision C's (``jaufen_ifm_revc``) rows.
+the file unchanged. Run 020 wrote both releases' ``power_mw`` on the peak window, run 024
+revision C's (``jaufen_ifm_revc``) rows, and run 025 revision C's again.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks
