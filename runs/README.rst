@@ -268,7 +268,7 @@ One line for each run that decided something, newest last. Timing is at the slow
      - +0.046 (fast)
      - 0
      - 0
-     - not read
+     - 744,686
    * - 025 three levels from a clean checkout: release 2.0
      - c376817
      - ``make signoff --record`` exit 0: release 1.0 and revision B as 019; revision C OPEN (routing), own checks 12 of 12
