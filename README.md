@@ -9,12 +9,14 @@ the AGC, and an on-off keyed telemetry carrier from a UART is added to the modem
 samples before the DAC. Eight SRAMs hold the snapshot history, the tilt tables and the telemetry
 frames, and a memory self-test runs through their BIST ports. The chip is one flat level with an
 84-pad ring. Revision B adds LOG_FREEZE, which stops the history logger on the loss alarm, as a
-metal-only change on release 1.0's spare cells.
+metal-only change on release 1.0's spare cells. Revision C, release 2.0, is a full-layer revision with
+revision B's function that takes the fast outputs to 16 mA pads and gates and rebuilds the clock
+tree, for 133.07 mW on the peak window against release 1.1's 163.84 mW.
 
 <img src="doc/images/layout_routed.png" alt="Routed layout of run 012" width="450">
 
 The picture is the routed and filled layout of the release run 012 (`make picture` on the final
-DEF, which runs 013, 014a and 016a to 019 rebuilt byte for byte): the pad ring, the four history banks in one
+DEF, which runs 013, 014a, 016a to 019, 024 and 025 rebuilt byte for byte): the pad ring, the four history banks in one
 column in the east half, the tilt tables west of centre, the telemetry buffers in the south and
 the logic in the west half. The placement by unit is in `doc/plan.rst`.
 
@@ -99,33 +101,60 @@ Figures from run 019 unless a row names another source; runs 015, 016b, 017 and 
 | Untested faults | stated | 42 stuck-at faults on the hold path and the new flop's read-back, by the plan's rule (no ATPG run) | `runs/015_revision_b_eco.rst` |
 | Every release 1.0 target | as in the table below | met with release 1.0's figures: setup +0.201 ns, hold +0.052 ns, +0.029 and +0.071 ns with the fill, 163.84 mW on the window (54.43 mW over the whole run), IR 0.324% and 0.301% at 1.25x on the window (0.242% and 0.219% over the whole run), worst current 0.539 of its limit (run 020), clock insertion 2.653 to 3.014 ns and skew 0.362 ns, decap 6.45%, DRC, LVS and antenna clean; 39,631 cells from the patched RTL; bench 12 entries (release 1.0's eight, and four that hold revision B's six runs), coverage 98.90% lines and 97.20% branches, mutants 28 of 30 and 20 of 20 | sign-off and own checks on revision B |
 
-## Revision C (release 2.0, not declared)
+## Revision C and release 2.0
 
 Revision C is a full-layer revision with revision B's function that recovers output pad and clock
 power: the fast outputs on `sg13g2_IOPadOut16mA`, clock gates inferred in synthesis, each spare
 cluster's flops behind a gate of the cluster, and a clock tree built for power (`doc/plan.rst`,
 "Revision C"; review rows C1 to C4; `runs/021_revision_c.rst`). It is signed off as level
 `jaufen_ifm_revc` (`signoff/jaufen_ifm_revc.toml`) and built in `build/revc` by `make revc-NAME`.
-Its figures come from run 024: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-f75546c with an empty `build/`, which rebuilt all three levels and ended with:
 
-    jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks failing: check-fill-timing
+<img src="doc/images/revc_layout_routed.png" alt="Routed layout of revision C" width="450">
 
-| Target | Limit | Measured (run 024) |
+Revision C's routed final DEF (`make picture`), which run 025 rebuilt byte for byte.
+
+Release 2.0 is revision C. **It is declared from run 025**: `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit c376817 with an empty `build/`, which built and signed off release
+1.0, revision B and revision C, each with every own check, and ended with exit 0 and these lines:
+
+    jaufen_ifm: SIGNOFF OPEN jaufen_ifm (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
+    jaufen_ifm_eco1: SIGNOFF OPEN jaufen_ifm_eco1 (not signed off): 27 passed; open: equiv, routing, goals; not applicable: rebuilt, levels, faults, record; own checks pass
+    jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
+
+`make handoff` on that build wrote the views of all three levels. The commits after c376817 change
+the first equivalence proof's recipe (68fd3a4), CI and documents; `make signoff` runs the new
+recipe on revision C, which proved its netlist in 80 s and 71 s outside run 025.
+
+**Revision C is not signed off by the command**: it passes every check of release 1.0 but
+`routing`, the same bond-pad `tool:` row as at the other levels (`jaufen_ifm_revc:routing` in
+`signoff/pending`), with `make check-signal-layers` in its place (761,349 segments of 46,192 nets,
+all on Metal1 to Metal5). All 12 own checks pass and its three locked goals are met.
+
+| Target | Limit | Measured (run 025) |
 |---|---|---|
 | `power_mw` on the window | at most 140.0 mW | 133.07 mW (pads 93.69 mW; release 1.1: 163.84 mW) |
-| Core power | at most 42.0 mW | 39.38 mW (release 1.1: 44.02 mW) |
-| Setup slack | at least 0.10 ns | +0.202 ns; hold +0.046 ns |
-| Timing with the fill | closes | **missed**: setup -0.024 ns (func and bist, slow), hold +0.101 ns |
+| Core power | at most 42.0 mW | 39.37 mW (release 1.1: 44.02 mW) |
+| Setup slack | at least 0.10 ns | +0.202 ns (`alarm_n`, func and bist, slow); hold +0.046 ns |
+| Timing with the fill | closes in every mode and corner | setup +0.178 ns (func and bist, slow), hold +0.101 ns (fast) |
 | Clock tree | at most 900 cells and 5.0 mW; insertion 3.5 ns, skew 0.6 ns | 1,109 cells (**missed**), 4.88 mW; 2.054 to 2.567 ns, 0.512 ns with the spare flops |
 | Static IR drop | 2% at 1.25x | VDD 0.294%, VSS 0.246% (0.235% and 0.197% at 1x) |
 | Current density at 1.25x | 1 | 0.476 |
-| Utilization (freeze definition) | 52% on release 1.0's outline | 51.95% |
-| Other own checks | pass | decap 6.44%, spares 2.46% (226.9 um), scan 5,207 flops on 8 chains, reset from X, floorplan, equivalence: pass |
+| Utilization (freeze definition) | 52% on release 1.0's outline | 51.95% (54.28% routed) |
+| Decap, spares | 6%; 1.5% and 250 um | 6.44%; 1,155 (2.46%), 226.9 um |
+| Scan, reset from X, floorplan | every chain and inferred gate; known outputs | 5,207 flops on 8 chains shifted; 3 of 3 designs; 0 faults |
+| Equivalence | RTL, synthesis and placement equal | both proofs passed |
 
-**Revision C is not signed off and release 2.0 is not declared**: its filled-database timing
-misses by 24 ps, and no ECO on its routed database has been made for it. The `routing` row is the
-same bond-pad `tool:` row as at the other levels.
+Power by group on the window, `make revc-power-groups` on run 025 (release 1.1 from run 020 in
+parentheses): pad switching 82.46 mW (82.46), pad internal 11.23 (37.37), flops clocked every
+cycle 18.82 (19.77), gated flops 1.41 (1.25), tree 4.88 in 1,109 cells (7.59 in 1,548), spare flops
+and their gates 0.11 (1.22), and the other clock gates, the SRAMs and the logic 14.15 (14.18).
+
+The setup margin of the ECO's slow functional round is 0.25 ns for revision C, where release 1.0
+keeps 0.08 ns: in run 024 revision C's fill cost its worst path 0.141 ns and left it 24 ps short,
+and with the larger margin the path keeps +0.178 ns with the fill (`runs/021_revision_c.rst`,
+"Setup margin for the fill"). The trial ECO on a gated spare flop (`make revc-spare-gate-trial`)
+ran on the same layout: the opened flops clocked at 2.240 ns, inside 2.028 to 2.543 ns, with the
+tree's cells and sinks unchanged and no router marker.
 
 ## Targets and results
 
@@ -183,19 +212,26 @@ Closed:
   levels, with every own check, and `make handoff` on its build.
 - Power, IR and current density of releases 1.0 and 1.1 on the steady-state window (run 020).
 - `make eco-equiv-bad` fails on a real difference (read-back moved to bit 6) with exit 1 at `spi_miso`.
+- Revision C and release 2.0, declared from run 025: 16 mA pads on the fast outputs, inferred clock
+  gates, gated spare clusters and a tree built for power; 133.07 mW on the window, core 39.37 mW and
+  setup +0.202 ns against the three locked goals; every own check of release 1.0 passes on it, the
+  filled-database timing at +0.178 ns; the trial ECO on a gated spare flop; `make power-groups`;
+  its hand-off views.
+- The first equivalence proof of `make equiv` proves on one thread in about 75 s every time, five
+  runs in a row and more (`runs/021_revision_c.rst`, "The first equivalence proof, ended every
+  time"), and CI runs it as a step like the others.
 
 Open:
 
-- Revision C (run 024): the filled-database timing misses by 24 ps at the slow corner, so the
-  level is not signed off and release 2.0 is not declared; its tree has 1,109 cells against the
-  budget of 900 (its power, 4.88 mW, is within budget); 11 of its 39 inferred clock gates drive 4
-  to 7 flops; the trial ECO on a gated spare flop ran on a development build, not on run 024's.
-- The first equivalence proof of `make equiv`: on the machine of run 024 one thread gave no answer
-  in 300 s twice in a row and eight threads proved twice and missed once, so it does not yet end
-  within its budget every time. CI runs it as a listed miss (`MISS`), which does not fail CI.
-  Runs 022 and 023 were cut off by a machine stop and give no figure.
-- Sign-off `routing` at both levels, and revision B's `equiv` and `nets_rerouted` rows, above: all
-  four are the command's (`tool:` rows), each with an own check in its place.
+- Revision C's tree has 1,109 cells against the plan's budget of 900 (its power, 4.88 mW, is within
+  its 5.0 mW budget): the builder keeps its 318 branch cells at a fanout of 3.7, and no setting of
+  it moved that in attempts A to D. 11 of the 39 inferred clock gates drive 4 to 7 flops, where
+  synthesis splits an enable's set of at least 8 bits.
+- The first equivalence proof now steers a heuristic search by leaving one synthesis stage out of
+  its ladder; a synthesis that shapes its stages otherwise could bring the undecided bits back,
+  which would show as a failed proof.
+- Sign-off `routing` at all three levels, and revision B's `equiv` and `nets_rerouted` rows, above:
+  all five are the command's (`tool:` rows), each with an own check in its place.
 - The cell count is 39,572 against about 32,000, with the canceller at its minimum of six taps;
   the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
   was cut or added to move it.
@@ -284,7 +320,8 @@ synthesis to its filled GDS in `build/revc`, the command on `signoff/jaufen_ifm_
 `build/signoff_checks_revc`. Add
 `SIGNOFF_ARGS=--record` to record the figures in `runs/signoff.csv`. It ends with one line per check
 and one verdict line per level, and fails on any failed check that `signoff/pending` does not list.
-RUN025_TIME `make
+Run 025 took 2 h 17 min for the three levels, beside CI and other jobs, most of it in the three
+runs of the command (41, 41 and 39 minutes for release 1.0, revision B and revision C). `make
 handoff` follows it, for the three levels. Both first run `make python-packages`, which installs NumPy
 and matplotlib from PyPI where they are missing. `make drc-extra` runs the design-rule check alone
 with the kit's extra rules, which the other runs leave out at this size; on 8 cores it took 2 h 52
