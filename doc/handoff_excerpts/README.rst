@@ -84,3 +84,43 @@ views and every report.
 The spare map of the same hand-off is ``doc/images/revb_spare_map.png``. ``revb/ir_window.txt``
 is revision B's IR report on the steady-state window (run 020, ``build/signoff_win_eco1``), with
 release 1.0's figures to the digits shown.
+
+Revision C
+----------
+
+``revc/`` holds excerpts of revision C's hand-off, which ``make handoff`` writes into
+``build/handoff_revc/``, taken from run 025 on commit c376817 (``runs/signoff.csv`` as that run's
+sign-off rewrote it). Its layout is ``build/revc/flow/final``, database sha256
+``7681f5109862dd480f490cfc2a48d4df14130520e6b5acda1d29dc57c32bf6a2``; the hand-off wrote all 13
+views and every report, with exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Excerpt of
+     - Made by
+   * - ``revc/pins.csv``
+     - the pin list: the header, the first and last bit and the clock of each fast bus on
+       ``sg13g2_IOPadOut16mA``, and the three slow outputs, which keep ``sg13g2_IOPadOut30mA``
+     - ``scripts/pin_list.py``
+   * - ``revc/spares.csv``
+     - the spare-cell list: the header and the first cells of cluster 0, its clock gate first, of
+       1,155 cells (77 clusters)
+     - ``scripts/spare_list.py``
+   * - ``revc/ir.txt``
+     - the IR report on the window: drop per rail at 1 and 1.25 times, and the first feed points
+     - ``scripts/ir_map.py``
+   * - ``revc/power.txt``
+     - the power by group on the window, whole
+     - ``scripts/power_groups.py``
+   * - ``revc/timing_summary.txt``
+     - the filled-database timing by mode and corner, beside sign-off's, whole
+     - ``make check-fill-timing`` (``scripts/fill_timing_summary.py``)
+   * - ``revc/manifest.txt``
+     - the manifest: its header and the first views
+     - ``scripts/manifest.py``
+
+The spare map of the same hand-off is ``doc/images/revc_spare_map.png``. The manifest notes one
+changed file at hand-off time, ``runs/signoff.csv``, which the run's ``--record`` had rewritten.
+
