@@ -158,7 +158,7 @@ southwest corner. The 84 pads are 64 signal pads, 6 VDD, 6 VSS, 4 IOVDD and 4 IO
 
 Revision C (release 2.0) puts the 24 data outputs of ``mrx_data`` and ``dac_data`` and the
 forwarded clocks ``mrx_clk`` and ``dac_clk`` on ``sg13g2_IOPadOut16mA`` instead, which cuts the
-pads' internal power in the peak window from 37.4 to 11.2 mW (runs 020 and 024). Its pad table is then 3 ``sg13g2_IOPadOut30mA``
+pads' internal power in the peak window from 37.4 to 11.2 mW (runs 020 and 025). Its pad table is then 3 ``sg13g2_IOPadOut30mA``
 (``irq``, ``alarm_n``, ``uart_tx``) and 27 ``sg13g2_IOPadOut16mA``, on the same sites. The board
 sees slower edges on those 26 pins. From the kit's Liberty, into 10 pF with a 0.1 ns input slew:
 
@@ -209,7 +209,7 @@ is mostly table loads over SPI; those figures are given beside the window's.
      - Limit
      - Releases 1.0 and 1.1, window (run 020)
      - Releases 1.0 and 1.1, whole run (run 012)
-     - Release 2.0, window (run 024)
+     - Release 2.0, window (run 025)
    * - Power on the peak workload
      - none
      - 163.84 mW, pads 119.82 mW
