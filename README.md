@@ -151,7 +151,7 @@ and their gates 0.11 (1.22), and the other clock gates, the SRAMs and the logic 
 
 The setup margin of the ECO's slow functional round is 0.25 ns for revision C, where release 1.0
 keeps 0.08 ns: in run 024 revision C's fill cost its worst path 0.141 ns and left it 24 ps short,
-and with the larger margin the path keeps +0.178 ns with the fill (`runs/021_revision_c.rst`,
+and with the larger margin the worst path keeps +0.178 ns with the fill (`runs/021_revision_c.rst`,
 "Setup margin for the fill"). The trial ECO on a gated spare flop (`make revc-spare-gate-trial`)
 ran on the same layout: the opened flops clocked at 2.240 ns, inside 2.028 to 2.543 ns, with the
 tree's cells and sinks unchanged and no router marker.
