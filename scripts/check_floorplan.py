@@ -78,6 +78,31 @@ def read_def(path):
     return die, rows, components, blockages, nets, special_layers
 
 
+def ring_sides(path):
+    """Layers of the core ring's wires on each side, for each supply net."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    middle = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
+    sides = {}
+    for entry in section(text, "SPECIALNETS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)", entry)
+        if not found:
+            continue
+        net = found.group(1)
+        for layer, x0, y0, x1, y1 in re.findall(
+                r"(\w+) \d+ \+ SHAPE RING \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", entry):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            x0, y0, x1, y1 = (float(v) / units for v in (x0, y0, x1, y1))
+            if y0 == y1:
+                side = "north" if y0 > middle[1] else "south"
+            else:
+                side = "east" if x0 > middle[0] else "west"
+            sides.setdefault(net, {}).setdefault(side, set()).add(layer)
+    return sides
+
+
 def read_settings(path):
     settings = {}
     for line in open(path):
@@ -267,9 +292,22 @@ def main():
     if (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")) != SIGNAL_LAYERS:
         faults.append(f"signal layers {settings.get('MIN_ROUTING_LAYER')}..{settings.get('MAX_ROUTING_LAYER')}")
     if SUPPLY_TOP not in special_layers:
-        faults.append(f"the supply has no {SUPPLY_TOP} ring")
+        faults.append(f"the supply has no {SUPPLY_TOP} wire")
     print(f"layers: signals {settings.get('MIN_ROUTING_LAYER')}..{settings.get('MAX_ROUTING_LAYER')}, "
           f"supply up to {SUPPLY_TOP}")
+
+    # CORE RING
+    # The ring is TopMetal2 on every side, for both supplies.
+    rings = ring_sides(args.def_path)
+    for net in ("VDD", "VSS"):
+        for side in ("west", "north", "east", "south"):
+            layers = rings.get(net, {}).get(side, set())
+            if not layers:
+                faults.append(f"the {net} ring has no wire on the {side} side")
+            elif layers != {SUPPLY_TOP}:
+                faults.append(f"the {net} ring is {', '.join(sorted(layers))} on the {side} side, not {SUPPLY_TOP}")
+    print("core ring: " + ", ".join(f"{net} {side} {'/'.join(sorted(rings.get(net, {}).get(side, set()))) or 'none'}"
+                                    for net in ("VDD", "VSS") for side in ("west", "north", "east", "south")))
 
     # SUPPLY PADS
     # Each core supply pad must sit on VDD or VSS itself, and a strap of that net must join the pad
