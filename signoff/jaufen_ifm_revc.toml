@@ -163,8 +163,8 @@ reason = "the 10 pF board load lies above the pads' Liberty capacitance limit bu
 # pad, the nearest on either side; the rail's own resistance between pad and strap is left out.
 # The two lines below are printed by scripts/power_sources.py from the power-grid DEF.
 [power]
-sources.VDD = [["TopMetal2", 2336.00, 911.00], ["TopMetal2", 2336.00, 1096.99], ["TopMetal2", 446.00, 2334.00], ["TopMetal2", 1934.00, 2334.00], ["TopMetal2", 2027.00, 2334.00], ["TopMetal2", 446.00, 291.00], ["TopMetal2", 1934.00, 291.00], ["TopMetal2", 2027.00, 291.00], ["TopMetal2", 289.00, 1096.99], ["TopMetal2", 289.00, 1282.99]]
-sources.VSS = [["TopMetal2", 2316.00, 379.65], ["TopMetal2", 2316.00, 1867.65], ["TopMetal2", 2316.00, 1960.65], ["TopMetal1", 951.00, 2314.00], ["TopMetal1", 1044.00, 2314.00], ["TopMetal1", 951.00, 311.00], ["TopMetal1", 1044.00, 311.00], ["TopMetal2", 309.00, 379.65], ["TopMetal2", 309.00, 472.65], ["TopMetal2", 309.00, 1867.65], ["TopMetal2", 309.00, 1960.65]]
+sources.VDD = [["TopMetal2", 2334.00, 1004.00], ["TopMetal2", 2334.00, 1097.00], ["TopMetal2", 353.00, 2334.00], ["TopMetal2", 446.00, 2334.00], ["TopMetal2", 1934.00, 2334.00], ["TopMetal2", 2027.00, 2334.00], ["TopMetal2", 353.00, 291.00], ["TopMetal2", 446.00, 291.00], ["TopMetal2", 1934.00, 291.00], ["TopMetal2", 2027.00, 291.00], ["TopMetal2", 291.00, 1190.00], ["TopMetal2", 291.00, 1283.00]]
+sources.VSS = [["TopMetal1", 2314.00, 383.00], ["TopMetal1", 2314.00, 1881.00], ["TopMetal1", 2314.00, 1970.50], ["TopMetal1", 951.00, 2314.00], ["TopMetal1", 1044.00, 2314.00], ["TopMetal1", 951.00, 311.00], ["TopMetal1", 1044.00, 311.00], ["TopMetal1", 311.00, 383.00], ["TopMetal1", 311.00, 486.00], ["TopMetal1", 311.00, 1881.00], ["TopMetal1", 311.00, 1970.50]]
 
 # DECKS
 # The kit's extra rules run on one core and would double the run on a die of 7 mm2; a release run
