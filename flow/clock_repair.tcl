@@ -136,6 +136,16 @@ source [file join [file dirname [info script]] reset_release.tcl]
 ::bound_functional_room
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# FUNCTIONAL CONSTRAINTS AGAIN
+# The flow saves this session's constraints with the stage and carries them to routing, so the test
+# modes' bounds, case analysis and clocks are taken off and the functional SDC is read again.
+::unbound_functional_room
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_pins -hierarchical *.u_macro/A_BIST_EN]
+delete_clock [all_clocks]
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,3 +23,8 @@ proc ::bound_functional_room {} {
   utl::info FLW 46 "release of rst_n bounded at [llength $ends] synchronizer and SPI pins, and\
     [llength $inputs] data inputs, during scan-mode hold repair"
 }
+
+proc ::unbound_functional_room {} {
+  unset_path_exceptions -from [get_ports rst_n]
+  unset_path_exceptions -from [get_ports {adc_data[*] adc_ovr mtx_data[*] uart_rx}]
+}
