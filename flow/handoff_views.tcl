@@ -4,13 +4,16 @@
 set step $::env(HANDOFF_STEP)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
+# Standard cells from the flow's platform, as in the ECO, the stage reports and the filled-database
+# timing.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views [dict create \
-  slow_1p08V_125C {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  typ_1p20V_25C {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C} \
-  fast_1p32V_m40C {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
-lassign [dict get $views $corner] cells pads macros
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+  slow_1p08V_125C {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C slow} \
+  typ_1p20V_25C {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C typical} \
+  fast_1p32V_m40C {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C fast}]
+lassign [dict get $views $corner] cells pads macros role
+read_liberty $platform/lib/$cells.lib
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 foreach macro {1024x64 256x32 256x16} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$macros.lib
@@ -55,15 +58,10 @@ if {$step eq "design"} {
   set_propagated_clock [all_clocks]
 
   # PARASITICS
-  # The timer sees extracted wires only once they are read back from the SPEF. The rules hold
-  # one corner, so capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, as
-  # in the sign-off extraction.
-  set spef $out/jaufen_ifm_$corner.spef
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $spef
+  # As in the flow's own timing: the port nets are left out of the SPEF and keep their pin loads,
+  # and capacitance is scaled to the corner.
   source flow/wire_parasitics.tcl
-  ::scale_capacitance $spef [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} $corner]
-  read_spef $spef
+  ::extract_for_timing $platform/IHP_rcx_patterns.rules $out/jaufen_ifm_$corner.spef $role
 
   # TIMING MODEL
   write_timing_model -library_name jaufen_ifm_$corner $out/jaufen_ifm_$corner.lib
