@@ -120,19 +120,6 @@ signoff-eco-summary:
 	  --signoff-log $(ECO_SIGNOFF_LOG) --report $(ECO_SIGNOFF_DIR)/report.json --level jaufen_ifm_eco1 \
 	  | tee $(ECO_OWN_CHECKS_DIR)/summary.txt
 
-# ALL LEVELS
-# Release 1.0, revision B and revision C, each to its GDS and through the command and its own
-# checks, then one verdict line for each level. Each level runs whatever the one before gave.
-signoff:
-	-@$(MAKE) --no-print-directory signoff-release
-	-@$(MAKE) --no-print-directory signoff-eco
-	-@$(MAKE) --no-print-directory revc-signoff-release
-	@echo "=== verdicts"
-	@status=0; for level in $(OWN_CHECKS_DIR) $(ECO_OWN_CHECKS_DIR) $(REVC_OWN_CHECKS_DIR); do \
-	  test -f $$level/summary.txt && tail -n 1 $$level/summary.txt || { echo "no summary in $$level"; status=1; }; \
-	  tail -n 1 $$level/summary.txt 2>/dev/null | grep -q "SIGNOFF \(PASS\|OPEN\).*; own checks pass$$" || status=1; \
-	done; exit $$status
-
 # EQUIVALENCE OF THE CHANGE
 # Revision B's routed netlist against the synthesized patched RTL, scan enable low, as the release's
 # second proof compares its placed netlist with its synthesis. The LOG_FREEZE flop is a spare flop

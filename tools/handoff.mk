@@ -32,12 +32,9 @@ HANDOFF_MAP_ARGS ?=
 
 .PHONY: handoff handoff-release handoff-eco handoff-level
 
-# Release 1.0's views in build/handoff, revision B's beside them in build/handoff_revb, with the
-# spares that the change used marked in its spare list and map, and revision C's in
-# build/handoff_revc.
+# Revision C's views in build/handoff_revc. Release 1.0's (handoff-release) and revision B's
+# (handoff-eco) come from their own builds.
 handoff:
-	$(MAKE) --no-print-directory handoff-release
-	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory handoff-revc
 
 handoff-release:

@@ -63,3 +63,14 @@ handoff-revc: $(ECO_DESIGN)
 	  HANDOFF_WORK=build/handoff_work_revc HANDOFF_SIGNOFF=build/signoff_revc \
 	  HANDOFF_TIMING=build/signoff_checks_revc/fill_timing HANDOFF_LIMITS=signoff/jaufen_ifm_revc.limits.toml \
 	  HANDOFF_SPARES='spare_(\d+)_(?:(?:nand|nor|inv|mux|flop)_\d+|clock_gate)'
+
+# SIGN-OFF
+# Revision C to its GDS, through the command and its own checks, and its verdict line. Release 1.0
+# and revision B are built and signed off at the commit that the README names.
+.PHONY: signoff
+
+signoff:
+	-@$(MAKE) --no-print-directory revc-signoff-release
+	@echo "=== verdict"
+	@tail -n 1 $(REVC_OWN_CHECKS_DIR)/summary.txt 2>/dev/null || { echo "no summary in $(REVC_OWN_CHECKS_DIR)"; exit 1; }
+	@tail -n 1 $(REVC_OWN_CHECKS_DIR)/summary.txt | grep -q "SIGNOFF \(PASS\|OPEN\).*; own checks pass$$"
