@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
-# Revision B's patched copy, named before the includes, whose rules depend on it.
+# The patched copy of revisions B and C, named before the includes, whose rules depend on it.
 ECO_SRC := build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_SRC)/design.json
@@ -19,7 +19,7 @@ include tools/flow.mk
 
 SIGNOFF_CONFIG := signoff/jaufen_ifm.toml
 
-.PHONY: vectors vectors-check bench bench-revb picture check-signal-layers drc-extra ci clean python-packages
+.PHONY: vectors vectors-check bench bench-revc picture check-signal-layers drc-extra ci clean python-packages
 
 # PYTHON PACKAGES
 # The checks read with NumPy; the spare map and the hand-off's IR maps are drawn with matplotlib.
@@ -43,9 +43,10 @@ vectors-check:
 	python3 model/gen_cases.py --out build/vectors
 	diff -r -q tests/cases build/vectors --exclude README.rst
 
-# REVISION B SOURCES
-# Revision B is release 1.0 with the patches in eco/, applied to a copy so that the release's own
-# files stay as they are. The copy's design description names the copied files.
+# PATCHED SOURCES
+# Revisions B and C are release 1.0 with the patches in eco/, applied in name order to a copy so
+# that the release's own files stay as they are: revision B's LOG_FREEZE (model, rtl and tb), then
+# revision C's TLM_RX_EN mend (tlm_rx_en_*). The copy's design description names the copied files.
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
 
@@ -59,11 +60,11 @@ $(ECO_DESIGN): design.json $(ECO_PATCHES) $(wildcard rtl/* tb/* model/* tests/ca
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
-# The same checks on revision B's patched copy. CI leaves out its coverage and mutants, which took
-# another quarter of an hour beside the release's (.ci/run); make signoff runs them.
-BENCH_REVB_CHECKS ?= lock,design,bench,coverage,mutants
-bench-revb: eco-src
-	signoff run signoff/jaufen_ifm_eco1.toml --only $(BENCH_REVB_CHECKS) --out build/signoff_bench_revb
+# The same checks on revision C's patched copy. CI leaves out its coverage and mutants, which make
+# signoff runs.
+BENCH_REVC_CHECKS ?= lock,design,bench,coverage,mutants
+bench-revc: eco-src
+	signoff run signoff/jaufen_ifm_revc.toml --only $(BENCH_REVC_CHECKS) --out build/signoff_bench_revc
 
 # SIGNAL LAYERS OF THE ROUTED DESIGN
 SIGNAL_LAYERS_DEF ?= $(FINAL_DIR)/6_final.def
