@@ -405,10 +405,10 @@ While DP_RST is 1, ``mrx_data``, ``mrx_clk`` and ``dac_data`` are 0, and the ADC
 inputs are ignored. While MTX_RST is 1 the DAC carries only the telemetry carrier. The interface
 note (section "Resets") lists what each reset clears.
 
-A frame on SPI that overlaps ``rst_n`` is dropped. The register side discards requests until it
-has seen the SPI side idle after the reset, so the first rising ``spi_sck`` edge of the first
-frame must come after the third ``clk_sample`` edge after ``rst_n`` rises (at most 30 ns at
-100 MHz).
+A frame is dropped when any of its rising ``spi_sck`` edges comes before the third ``clk_sample``
+edge after ``rst_n`` rises, and taken whole otherwise, even if ``spi_cs_n`` fell while ``rst_n``
+was low. The register side discards requests until it has seen the SPI side idle after the reset.
+At 100 MHz the third edge comes at most 30 ns after ``rst_n`` rises.
 
 Start-up
 ~~~~~~~~

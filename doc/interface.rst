@@ -130,7 +130,7 @@ Rising edges are numbered from 1 after ``spi_cs_n`` falls.
      - status byte: 0x5A, or 0xDA when bit 7 (busy) is set
    * - 33 to 48
      - write data
-     - read data, or 0 for a write
+     - read data, or 0 for a write or another command
 
 MISO is launched on the rising edge one bit ahead of the edge that samples it, so the status
 byte leaves on edges 24 to 31 and the read data on edges 32 to 47. Busy is set when the address
@@ -163,7 +163,8 @@ Addresses are word addresses of 16-bit data. Unmapped addresses read 0 and ignor
      - word = addr[8:1], half = addr[0] (0 is bits 15:0)
    * - 0x2000 to 0x20FF
      - outbound telemetry buffer (``u_tlm_buf_0``)
-     - one byte per word in bits 7:0, bits 15:8 read 0
+     - one byte per word in bits 7:0, bits 15:8 read 0; a 256-byte ring whose pointers return to 0
+       with the datapath reset, so byte n stored after it is at word n mod 256
    * - 0x2100 to 0x21FF
      - inbound telemetry buffer (``u_tlm_buf_1``)
      - as above
@@ -395,7 +396,9 @@ registers.
      - UART_DIV
      - 15:0
      - 868
-     - UART bit period in cycles; values below 8 act as 8
+     - UART bit period in cycles; values below 8 act as 8. The transmitter reads it at the start
+       of each bit and the receiver at each bit's sampling point, so a change applies from the next
+       bit of a character under way
    * - 0x16
      - TLM_FRAME_LEN
      - 5:0
@@ -465,7 +468,8 @@ registers.
      - TLM_RX_LEVEL
      - 8:0
      - 0
-     - bytes waiting in the inbound buffer (read only)
+     - bytes waiting in the inbound buffer (read only); a byte leaves the count when the UART
+       transmitter fetches it, two to five cycles before its start bit
    * - 0x30 to 0x39
      - CANCEL_COEF
      - 15:0
@@ -521,7 +525,10 @@ the sampling cycle.
 
 While LOG_EN is 1, the snapshot is sampled during cycles n = (j+1) * LOG_DIV - 1 for j = 0, 1,
 2 and so on (the counter runs from cycle 0 whether or not logging is on) and written to entry
-LOG_PTR, which then advances modulo 1024. LOG_PTR returns to 0 with the datapath reset.
+LOG_PTR, which then advances modulo 1024. LOG_PTR returns to 0 with the datapath reset. After a
+LOG_DIV write, the next sampling cycle is the first cycle at least the new LOG_DIV after the
+previous one. The snapshot of sampling cycle n is written at the end of cycle n+1, and a reset
+that starts before then drops it.
 
 Logging stop on the loss alarm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,23 +587,28 @@ logger behave as in release 1.0.
 Where requests meet
 -------------------
 
-- History bank, logger against host: the logger writes all four banks in one cycle. A host
-  access to a bank in the same cycle waits one cycle. Snapshots are at least 16 cycles apart, so
-  the host never waits longer.
+A window write reaches the telemetry buffers in cycle w, and the tilt tables and the history ring
+in cycle w+1, where w is the cycle in which a register write would take effect; a window read
+likewise, counted from edge 24. An engine access in that cycle goes first, and the host follows a
+cycle later.
+
+- History bank, logger against host: the logger writes all four banks in one cycle, so it meets
+  a host access to any bank. Snapshots are at least 16 cycles apart, so the host never waits more
+  than one cycle.
 - Tilt tables: the host window always reaches the shadow table and the coefficient fetch always
   reads the active one, so they never meet on one macro. A swap request waits until no fetch is
   in progress, then flips the active table at the end of that cycle and starts a fetch in the
   next. A host write that reaches the macro before the flip goes to the table that becomes
   active, so the host waits for TABLE_SWAP to read 0 before loading the new shadow table.
-- Telemetry buffers: the UART receiver's write and the framer's read on the outbound buffer, and
-  the deframer's write and the UART transmitter's read on the inbound buffer, go first; a host
-  access in the same cycle waits one cycle.
+- Telemetry buffers: the engines are the UART receiver's write and the framer's read on the
+  outbound buffer, and the deframer's write and the UART transmitter's read on the inbound
+  buffer.
 - Host during the self-test: register accesses work as usual. Window reads return 0 with the
   busy bit, and window writes are dropped.
-- Self-test start: accepted only while DP_RST is 1 and the test is not running. Otherwise it is
-  refused, and BIST_REFUSED is set. While the test runs and until ``A_BIST_EN`` has been low for
-  one cycle, a write that would clear DP_RST leaves it at 1 and sets RST_REFUSED; the other bits
-  of that write take effect.
+- Self-test start: judged with the DP_RST bit of the same CTRL write, and accepted only while that
+  bit is 1 and the test is not running. Otherwise it is refused, and BIST_REFUSED is set. While
+  the test runs and until ``A_BIST_EN`` has been low for one cycle, a write that would clear
+  DP_RST leaves it at 1 and sets RST_REFUSED; the other bits of that write take effect.
 - The datapath reset and the host: the register file and the host windows stay out of the
   datapath reset, so the host loads tables and buffers while DP_RST is 1.
 - CTRL write against the hold (revision B): for a CTRL write that takes effect in cycle w, the
@@ -636,15 +648,16 @@ domain. DP_RST and MTX_RST are released through their own synchronizers, so the 
 0 is the third ``clk_sample`` edge after the edge that clears DP_RST. A write that sets DP_RST
 acts at once: it clears the datapath asynchronously in the cycle in which the write takes
 effect, and the ports hold the idle levels of the table above from that cycle up to the cycle
-before the next cycle 0. A frame on SPI that overlaps ``rst_n`` is dropped. The SPI side keeps
-an idle flag, which is set while ``spi_cs_n`` is high, is cleared by the first rising
-``spi_sck`` edge of a frame and ignores ``rst_n``. ``rst_n`` sets a guard flag in the register
-side that only the idle flag, seen through a synchronizer, clears, and requests are discarded
-while the guard is set. The register side leaves ``rst_n`` through its synchronizer at the
-second ``clk_sample`` edge after ``rst_n`` rises and samples the idle flag from the third edge
-on. A frame is therefore dropped when any of its rising ``spi_sck`` edges comes before the third
-edge after ``rst_n`` rises, and taken whole when its first rising edge comes after that edge. No
-port accepts a transfer while the logic behind it is in reset.
+before the next cycle 0.
+
+A frame is dropped when any of its rising ``spi_sck`` edges comes before the third ``clk_sample``
+edge after ``rst_n`` rises, and taken whole otherwise, even if ``spi_cs_n`` fell while ``rst_n``
+was low. The SPI side keeps an idle flag, which is set while ``spi_cs_n`` is high, is cleared by
+the first rising ``spi_sck`` edge of a frame and ignores ``rst_n``. ``rst_n`` sets a guard flag
+in the register side that only the idle flag, seen through a synchronizer, clears, and requests
+are discarded while the guard is set. The register side leaves ``rst_n`` through its
+synchronizer at the second ``clk_sample`` edge after ``rst_n`` rises and samples the idle flag
+from the third edge on. No port accepts a transfer while the logic behind it is in reset.
 
 In test mode every asynchronous reset pin follows ``rst_n`` alone, the synchronizers are
 bypassed, and the resets driven by CTRL bits and by ``spi_cs_n`` are inactive. The macros'
