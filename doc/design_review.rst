@@ -326,3 +326,54 @@ Rows C1 to C4 concern it. The plan's section "Revision C" carries the fixes.
        core point, macro interiors included, is 231.9 um from a spare gate and 238.6 um from a
        spare flop (run 019, ``make check-spares``). Revision C keeps the floorplan.
      - ``make check-spares`` on revision C.
+
+Revision C's second layout
+--------------------------
+
+Faults found in release 2.0 and mended in revision C's second layout. The RTL mend is a patch in
+``eco/`` on top of revision B's, and the flow mends apply to every later build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C5
+     - TLM_RX_EN cleared during a frame's payload held the bit timer and the deframer inside that
+       frame. After TLM_RX_EN returned to 1, the idle line and the next frame's header and payload
+       were taken as the rest of the cut frame: ``uart_tx`` sent bytes that no frame carried,
+       TLM_RX_FRAME was set for them, and the next frame's bytes were lost.
+     - serious
+     - While TLM_RX_EN is 0 the bit timer, the payload flag, the bit and byte counts and the
+       header shift register are cleared, so the deframer hunts for a fresh header. The model
+       does the same.
+     - Bench run ``telemetry_rx_en`` (patch ``eco/tlm_rx_en_tb.patch``), which fails on the RTL
+       without the mend.
+   * - C6
+     - The core ring was TopMetal1 on the west and east sides, where the requirements give
+       TopMetal2, and the floorplan check passed any ring with some TopMetal2 on it.
+     - moderate
+     - The ring is TopMetal2 on every side, with pad straps on all four sides. The floorplan
+       check reads the layer of each side of the ring.
+     - ``make check-floorplan``, which fails on release 2.0's layout; sign-off ``ir`` and ``make
+       check-current-density`` on the new grid.
+   * - C7
+     - The clock-tree hook left the bist and shift constraints loaded, so the SDC saved with the
+       tree and every later stage described no mode of the chip, and the stage's slack was timed
+       in that mixture.
+     - moderate
+     - The hook ends by taking off the test-mode bounds, case analysis and clocks and reading
+       ``func.sdc`` again.
+     - The saved SDC compared with one written from ``func.sdc`` alone.
+   * - C8
+     - The hand-off timing models and SPEF were built from the kit's cell Liberty and with the
+       port nets' 1.5 pF pad-pin load, where the signed-off timing reads the platform's Liberty
+       and leaves the port nets to their pin loads.
+     - moderate
+     - The views read the platform's Liberty and leave the 64 port nets out of the SPEF, as the
+       flow's timing does.
+     - ``make handoff``: the model sessions report exactly the 64 port nets without parasitics.
