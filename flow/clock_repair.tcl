@@ -33,21 +33,92 @@ proc ::leaf_loads {net} {
   return $loads
 }
 
+# The net at the top of a leaf's chain of tree buffers: the same for every ungated leaf of a clock,
+# and a gate's output for a gated one.
+proc ::buffer_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+proc ::leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# ROOM ON A FULL DATA LEAF
+# When every data leaf already drives 8 clock pins, the register on them that is nearest to another
+# leaf of the same ungated branch with fewer than 8 loads moves to that leaf, so that the forwarder
+# still shares its data flops' last buffer within the fanout limit of 8.
+proc ::make_room {nets keep} {
+  set leaves {}
+  foreach net [$::clock_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+    if {[::leaf_loads $net] < 8 && [::leaf_driver $net] ne "NULL"} {
+      lappend leaves $net [::buffer_root $net]
+    }
+  }
+  set move {}
+  set best_distance -1
+  foreach net $nets {
+    set root [::buffer_root $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || $inst in $keep || [$inst isDoNotTouch]} continue
+      if {![[$inst getMaster] isSequential]} continue
+      set box [$inst getBBox]
+      foreach {leaf leaf_root} $leaves {
+        if {$leaf eq $net || $leaf_root ne $root} continue
+        set driver [[::leaf_driver $leaf] getBBox]
+        set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_distance $distance
+          set move [list $iterm $net $leaf]
+        }
+      }
+    }
+  }
+  if {$move eq {}} {
+    utl::error FLW 37 "no leaf with room for a register of [[lindex $nets 0] getName]"
+  }
+  lassign $move iterm net leaf
+  $iterm disconnect
+  $iterm connect $leaf
+  utl::info FLW 38 "[[$iterm getInst] getName] moves from [$net getName] to [$leaf getName],\
+    [format %.1f [expr {$best_distance / double([$::clock_block getDbUnitsPerMicron])}]] um from its buffer"
+  return $net
+}
+
 proc ::join_data_leaf {pin pads} {
   set best NULL
   set best_loads 99
+  set flops {}
+  set nets {}
   foreach pad $pads {
-    set net [[[::output_flop $pad] findITerm CLK] getNet]
+    set flop [::output_flop $pad]
+    lappend flops $flop
+    set net [[$flop findITerm CLK] getNet]
+    if {$net ni $nets} { lappend nets $net }
     set loads [::leaf_loads $net]
     if {$loads < $best_loads} {
       set best $net
       set best_loads $loads
     }
   }
+  if {[$pin getNet] eq $best} return
   if {$best_loads >= 8} {
     utl::warn FLW 31 "every data leaf of [$pin getInst] already has 8 loads"
+    set best [::make_room $nets [concat $flops [list [$pin getInst]]]]
+    set best_loads [expr {[::leaf_loads $best]}]
   }
-  if {[$pin getNet] eq $best} return
   # The forwarder is a kept cell, so it is released for the move only.
   set inst [$pin getInst]
   set kept [$inst isDoNotTouch]
