@@ -33,9 +33,10 @@ proc ::leaf_loads {net} {
   return $loads
 }
 
-# The net at the top of a leaf's chain of tree buffers: the same for every ungated leaf of a clock,
-# and a gate's output for a gated one.
-proc ::buffer_root {net} {
+# The nets above a leaf, up its chain of tree buffers to a clock gate's output or the root; the
+# last is the same for every ungated leaf of a clock.
+proc ::buffer_chain {net} {
+  set chain [list $net]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -43,8 +44,9 @@ proc ::buffer_root {net} {
     }
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
     set net [[$driver findITerm A] getNet]
+    lappend chain $net
   }
-  return $net
+  return $chain
 }
 
 proc ::leaf_driver {net} {
@@ -55,21 +57,37 @@ proc ::leaf_driver {net} {
 }
 
 # ROOM ON A FULL DATA LEAF
-# When every data leaf already drives 8 clock pins, the register on them that is nearest to another
-# leaf of the same ungated branch with fewer than 8 loads moves to that leaf, so that the forwarder
-# still shares its data flops' last buffer within the fanout limit of 8.
+# When every data leaf already drives 8 clock pins, one register moves off a data leaf to another
+# leaf of the same ungated branch with fewer than 8 loads, so that the forwarder still shares its
+# data flops' last buffer within the fanout limit of 8. The new leaf is the one within 200 um of
+# the register whose buffer's clock arrival is nearest to that of the register's own buffer, so
+# that the register keeps its arrival; the nearest leaf alone gave one 64 ps ahead of every other
+# sink (run 027).
+proc ::clock_arrival {inst} {
+  set pin [$inst getName]/X
+  with_output_to_variable text { sta::report_arrival -scene slow -digits 4 $pin }
+  if {![regexp {\(clk_sample \^\) r \S+:(\S+)} $text -> arrival] || ![string is double -strict $arrival]} {
+    utl::error FLW 39 "no clock arrival at $pin"
+  }
+  return $arrival
+}
+
 proc ::make_room {nets keep} {
+  estimate_parasitics -placement
+  set reach [expr {200 * [$::clock_block getDbUnitsPerMicron]}]
   set leaves {}
   foreach net [$::clock_block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
     if {[::leaf_loads $net] < 8 && [::leaf_driver $net] ne "NULL"} {
-      lappend leaves $net [::buffer_root $net]
+      lappend leaves $net [lindex [::buffer_chain $net] end]
     }
   }
+  set arrivals [dict create]
   set move {}
-  set best_distance -1
+  set best {}
   foreach net $nets {
-    set root [::buffer_root $net]
+    set root [lindex [::buffer_chain $net] end]
+    set own [::clock_arrival [::leaf_driver $net]]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] || $inst in $keep || [$inst isDoNotTouch]} continue
@@ -77,23 +95,28 @@ proc ::make_room {nets keep} {
       set box [$inst getBBox]
       foreach {leaf leaf_root} $leaves {
         if {$leaf eq $net || $leaf_root ne $root} continue
-        set driver [[::leaf_driver $leaf] getBBox]
-        set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best_distance $distance
+        set driver [::leaf_driver $leaf]
+        set distance [expr {abs([[$driver getBBox] xMin] - [$box xMin]) + abs([[$driver getBBox] yMin] - [$box yMin])}]
+        if {$distance > $reach} continue
+        if {![dict exists $arrivals $leaf]} { dict set arrivals $leaf [::clock_arrival $driver] }
+        set offset [expr {abs([dict get $arrivals $leaf] - $own)}]
+        if {$best eq {} || $offset < [lindex $best 0]} {
+          set best [list $offset $distance]
           set move [list $iterm $net $leaf]
         }
       }
     }
   }
   if {$move eq {}} {
-    utl::error FLW 37 "no leaf with room for a register of [[lindex $nets 0] getName]"
+    utl::error FLW 37 "no leaf with room within 200 um of a register of [[lindex $nets 0] getName]"
   }
   lassign $move iterm net leaf
+  lassign $best offset distance
   $iterm disconnect
   $iterm connect $leaf
   utl::info FLW 38 "[[$iterm getInst] getName] moves from [$net getName] to [$leaf getName],\
-    [format %.1f [expr {$best_distance / double([$::clock_block getDbUnitsPerMicron])}]] um from its buffer"
+    [format %.1f [expr {$distance / double([$::clock_block getDbUnitsPerMicron])}]] um from its buffer,\
+    whose arrival is [format %.3f $offset] ns from that of its own"
   return $net
 }
 
