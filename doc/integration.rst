@@ -756,16 +756,19 @@ patterns have been generated, so capture and fault coverage are unmeasured.
 Hand-off views
 --------------
 
-``make signoff`` rebuilds the layout up to the final GDS where it is out of date and runs the
-sign-off command on it. ``make handoff`` then writes the views of that layout into
-``build/handoff/`` without rerunning a stage. It fails if the routed database or the final GDS is
-missing, or if the routed database differs from the one beside the GDS, so that it never mixes
-two layouts.
+``make signoff`` rebuilds revision C's layout up to the final GDS where it is out of date and runs
+the sign-off command on it. ``make handoff`` then writes the views of that layout into
+``build/handoff_revc/`` without rerunning a stage. It fails if the routed database or the final GDS
+is missing, or if the routed database differs from the one beside the GDS, so that it never mixes
+two layouts. Release 1.0's views (``build/handoff/``) and revision B's (``build/handoff_revb/``)
+come from their own builds, at the commit that the README names.
 
-The same views of revision B go to ``build/handoff_revb/``, from revision B's own database, its
-sign-off run and its filled-database timing. Its pin list is release 1.0's byte for byte, and its abstract
-holds the same pins and shapes, written in another order (run 016b). Its spare list
-has a ``used`` column, and its spare map marks the 12 spares that the change uses.
+The timing models and the SPEF describe the chip as the flow's own timing sees it. They read the
+platform's standard-cell Liberty, which the ECO, the stage reports and the filled-database timing
+also read, and the SPEF leaves out the 64 port nets between the bond pads and the pad cells, so
+that those keep their pin loads. The layout tool's extraction puts about 1.5 pF on each pad's
+bond-side pin. Sign-off's extraction sees about 0.2 pF on each of these nets, which the views do
+not carry; on an output that is 2% of its 10 pF board load.
 
 .. list-table::
    :header-rows: 1

@@ -278,6 +278,24 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 744,750
+   * - 026 release 2.1 candidate: TLM_RX_EN, TopMetal2 ring, saved constraints, views
+     - 6e04934
+     - ``make signoff --record`` exit 2: FAIL (electrical: one clock leaf drives 9 pins), own checks 12 of 12
+     - +0.205 (sign-off); +0.203 (flow, with the fill)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 746,929
+   * - 027 the same with room on the full data leaf
+     - a281517
+     - ``make signoff --record`` exit 2: OPEN (routing), own checks 11 of 12 (check-clock: skew 0.614 ns)
+     - +0.198 (sign-off); +0.197 (flow, with the fill)
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 746,288
 
 ``signoff.csv`` holds the main figures of release 1.0 from run 016a (equal to those of runs 012 to 014a) and of revision B
 (``jaufen_ifm_eco1``) from run 016b, written by ``signoff run --record``; sign-off's
@@ -291,5 +309,6 @@ on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
 ``009_eco_with_wires.rst``, ``010_final_signoff.rst``, ``011_filled_timing.rst``,
 ``012_release.rst``, ``013_release_repeat.rst``, ``014_new_machine_and_extra_rules.rst``,
 ``015_revision_b_eco.rst``, ``016_both_levels.rst``, ``017_release_1_1.rst`` (runs 017 to
-019), ``020_power_window.rst`` and ``021_revision_c.rst`` (runs 021 to 025). The flow keeps every run's logs under
+019), ``020_power_window.rst``, ``021_revision_c.rst`` (runs 021 to 025) and
+``026_revision_c_second_layout.rst`` (runs 026 to 028). The flow keeps every run's logs under
 ``build/``, which is not committed.

@@ -9,16 +9,23 @@ the AGC, and an on-off keyed telemetry carrier from a UART is added to the modem
 samples before the DAC. Eight SRAMs hold the snapshot history, the tilt tables and the telemetry
 frames, and a memory self-test runs through their BIST ports. The chip is one flat level with an
 84-pad ring. Revision B adds LOG_FREEZE, which stops the history logger on the loss alarm, as a
-metal-only change on release 1.0's spare cells. Revision C, release 2.0, is a full-layer revision with
-revision B's function that takes the fast outputs to 16 mA pads and gates and rebuilds the clock
-tree, for 133.07 mW on the peak window against release 1.1's 163.84 mW.
+metal-only change on release 1.0's spare cells. Revision C, release 2.0, is a full-layer revision
+with revision B's function that takes the fast outputs to 16 mA pads and gates and rebuilds the
+clock tree, for 133.07 mW on the peak window against release 1.1's 163.84 mW. Release 2.1 is
+revision C's second layout: TLM_RX_EN at 0 drops a frame in progress, so that the next frame is
+received whole, the core ring is TopMetal2 on every side, the constraints saved from the clock
+tree on are the functional mode's, and the hand-off views are built as the signed-off timing is.
 
-<img src="doc/images/layout_routed.png" alt="Routed layout of run 012" width="450">
+<img src="doc/images/revc_layout_routed.png" alt="Routed layout of release 2.1" width="450">
 
-The picture is the routed and filled layout of the release run 012 (`make picture` on the final
-DEF, which runs 013, 014a, 016a to 019, 024 and 025 rebuilt byte for byte): the pad ring, the four history banks in one
-column in the east half, the tilt tables west of centre, the telemetry buffers in the south and
-the logic in the west half. The placement by unit is in `doc/plan.rst`.
+The picture is the routed and filled layout of release 2.1 from run 026 (`make picture` on the
+final DEF): the pad ring with a strap pair at every pad, the four history banks in one column in
+the east half, the tilt tables west of centre, the telemetry buffers in the south and the logic in
+the west half. The placement by unit is in `doc/plan.rst`.
+
+`make signoff` and CI build release 2.1 alone. Release 1.0, revision B and release 2.0 are built
+and signed off by `make signoff` at commit 818b541, whose scripts and patches (revision B's
+metal-only change among them) stay in the tree, outside the build and CI.
 
 ## Release 1.0
 
@@ -101,7 +108,7 @@ Figures from run 019 unless a row names another source; runs 015, 016b, 017 and 
 | Untested faults | stated | 42 stuck-at faults on the hold path and the new flop's read-back, by the plan's rule (no ATPG run) | `runs/015_revision_b_eco.rst` |
 | Every release 1.0 target | as in the table below | met with release 1.0's figures: setup +0.201 ns, hold +0.052 ns, +0.029 and +0.071 ns with the fill, 163.84 mW on the window (54.43 mW over the whole run), IR 0.324% and 0.301% at 1.25x on the window (0.242% and 0.219% over the whole run), worst current 0.539 of its limit (run 020), clock insertion 2.653 to 3.014 ns and skew 0.362 ns, decap 6.45%, DRC, LVS and antenna clean; 39,631 cells from the patched RTL; bench 12 entries (release 1.0's eight, and four that hold revision B's six runs), coverage 98.90% lines and 97.20% branches, mutants 28 of 30 and 20 of 20 | sign-off and own checks on revision B |
 
-## Revision C and release 2.0
+## Revision C: releases 2.0 and 2.1
 
 Revision C is a full-layer revision with revision B's function that recovers output pad and clock
 power: the fast outputs on `sg13g2_IOPadOut16mA`, clock gates inferred in synthesis, each spare
@@ -109,52 +116,61 @@ cluster's flops behind a gate of the cluster, and a clock tree built for power (
 "Revision C"; review rows C1 to C4; `runs/021_revision_c.rst`). It is signed off as level
 `jaufen_ifm_revc` (`signoff/jaufen_ifm_revc.toml`) and built in `build/revc` by `make revc-NAME`.
 
-<img src="doc/images/revc_layout_routed.png" alt="Routed layout of revision C" width="450">
+Release 2.0 is revision C's first layout, declared from run 025 (`make signoff` of all three levels
+at commit c376817): SIGNOFF OPEN with 28 checks passed and only the bond-pad `routing` row open,
+133.07 mW on the window, core 39.37 mW and setup +0.202 ns.
 
-Revision C's routed final DEF (`make picture`), which run 025 rebuilt byte for byte.
+Release 2.1 is revision C's second layout (review rows C5 to C8; `runs/026_revision_c_second_layout.rst`):
 
-Release 2.0 is revision C. **It is declared from run 025**: `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit c376817 with an empty `build/`, which built and signed off release
-1.0, revision B and revision C, each with every own check, and ended with exit 0 and these lines:
+- TLM_RX_EN at 0 clears the inbound bit timer and deframer, so a frame cut by a clear is dropped
+  and the next one is received whole (`eco/tlm_rx_en_*.patch`, with the bench run
+  `telemetry_rx_en`, which fails without the RTL patch).
+- The core ring is TopMetal2 on all four sides, with a strap pair at every pad, and the floorplan
+  check reads the layer of each side.
+- The clock-tree hook ends with the functional constraints loaded, so the SDC saved with every
+  stage from the tree on is the `func` mode's; it also makes room on a full data leaf for the
+  forwarded clocks (run 026 failed sign-off's fanout limit of 8 on one leaf).
+- The hand-off timing models and SPEF read the platform's cell Liberty and leave the 64 port nets
+  out, as the flow's timing does.
 
-    jaufen_ifm: SIGNOFF OPEN jaufen_ifm (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
-    jaufen_ifm_eco1: SIGNOFF OPEN jaufen_ifm_eco1 (not signed off): 27 passed; open: equiv, routing, goals; not applicable: rebuilt, levels, faults, record; own checks pass
-    jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
+**Release 2.1 is not declared yet.** Its last complete run is run 027: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit a281517 with an empty `build/`, which built
+revision C from its synthesis to its filled GDS and ended with exit 2 and this line:
 
-`make handoff` on that build wrote the views of all three levels. The commits after c376817 change
-the first equivalence proof's recipe (68fd3a4), CI and documents; `make signoff` runs the new
-recipe on revision C, which proved its netlist in 80 s and 71 s outside run 025.
+    jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks failing: check-clock
 
-**Revision C is not signed off by the command**: it passes every check of release 1.0 but
-`routing`, the same bond-pad `tool:` row as at the other levels (`jaufen_ifm_revc:routing` in
-`signoff/pending`), with `make check-signal-layers` in its place (761,349 segments of 46,192 nets,
-all on Metal1 to Metal5). All 12 own checks pass and its three locked goals are met.
+The command passed every check but the bond-pad `routing` row (`jaufen_ifm_revc:routing` in
+`signoff/pending`, with `make check-signal-layers` in its place: 764,715 segments of 46,170 nets,
+all on Metal1 to Metal5). The own clock check failed: the register that the clock-tree hook moved
+off a full data leaf went to a leaf with an early buffer, and the skew was 0.614 ns against 0.6.
+Commit 25777b8 picks the leaf by its buffer's clock arrival; the clean run of that commit has not
+completed, so the table below is run 027's and `runs/signoff.csv` keeps run 025's rows.
 
-| Target | Limit | Measured (run 025) |
-|---|---|---|
-| `power_mw` on the window | at most 140.0 mW | 133.07 mW (pads 93.69 mW; release 1.1: 163.84 mW) |
-| Core power | at most 42.0 mW | 39.37 mW (release 1.1: 44.02 mW) |
-| Setup slack | at least 0.10 ns | +0.202 ns (`alarm_n`, func and bist, slow); hold +0.046 ns |
-| Timing with the fill | closes in every mode and corner | setup +0.178 ns (func and bist, slow), hold +0.101 ns (fast) |
-| Clock tree | at most 900 cells and 5.0 mW; insertion 3.5 ns, skew 0.6 ns | 1,109 cells (**missed**), 4.88 mW; 2.054 to 2.567 ns, 0.512 ns with the spare flops |
-| Static IR drop | 2% at 1.25x | VDD 0.294%, VSS 0.246% (0.235% and 0.197% at 1x) |
-| Current density at 1.25x | 1 | 0.476 |
-| Utilization (freeze definition) | 52% on release 1.0's outline | 51.95% (54.28% routed) |
-| Decap, spares | 6%; 1.5% and 250 um | 6.44%; 1,155 (2.46%), 226.9 um |
-| Scan, reset from X, floorplan | every chain and inferred gate; known outputs | 5,207 flops on 8 chains shifted; 3 of 3 designs; 0 faults |
-| Equivalence | RTL, synthesis and placement equal | both proofs passed |
+| Target | Limit | Release 2.1 (run 027) | Release 2.0 (run 025) |
+|---|---|---|---|
+| `power_mw` on the window | at most 140.0 mW | 132.84 mW (pads 93.68 mW) | 133.07 mW (pads 93.69 mW) |
+| Core power | at most 42.0 mW | 39.16 mW | 39.37 mW |
+| Setup slack | at least 0.10 ns | +0.198 ns (`uart_tx`, func and bist, slow); hold +0.084 ns | +0.202 ns (`alarm_n`); hold +0.046 ns |
+| Timing with the fill | closes in every mode and corner | setup +0.197 ns, hold +0.105 ns | +0.178 ns, +0.101 ns |
+| Clock tree | at most 900 cells and 5.0 mW; insertion 3.5 ns, skew 0.6 ns | 1,048 cells (**missed**), 4.81 mW; 2.003 to 2.616 ns, skew 0.614 ns (**missed**, mended in 25777b8, not yet run) | 1,109 cells, 4.88 mW; 2.054 to 2.567 ns, 0.512 ns |
+| Core ring | TopMetal2 | TopMetal2 on all four sides | TopMetal1 on the west and east sides (**missed**) |
+| Static IR drop | 2% at 1.25x | VDD 0.318%, VSS 0.286% (0.25% and 0.23% at 1x) | 0.294%, 0.246% |
+| Current density at 1.25x | 1 | 0.519 (Metal1 cell pins) | 0.476 |
+| Utilization (freeze definition) | 52% on release 1.0's outline | 51.98% (54.32% routed) | 51.95% (54.28% routed) |
+| Decap, spares | 6%; 1.5% and 250 um | 6.42%; 1,155 (2.46%), 225.6 um | 6.44%; 1,155, 226.9 um |
+| Scan, reset from X, floorplan | every chain and inferred gate; known outputs | 5,207 flops on 8 chains shifted; 3 of 3 designs; 0 faults | the same |
+| Equivalence | RTL, synthesis and placement equal | both proofs passed | both proofs passed |
+| Bench | every run passes; coverage 90%; mutants | 12 runs with `telemetry_rx_en`, all pass; 98.90% lines, 97.20% branches; 28 of 30 and 20 of 20 | 12 runs |
 
-Power by group on the window, `make revc-power-groups` on run 025 (release 1.1 from run 020 in
-parentheses): pad switching 82.46 mW (82.46), pad internal 11.23 (37.37), flops clocked every
-cycle 18.82 (19.77), gated flops 1.41 (1.25), tree 4.88 in 1,109 cells (7.59 in 1,548), spare flops
-and their gates 0.11 (1.22), and the other clock gates, the SRAMs and the logic 14.15 (14.18).
+Power by group on the window, `make revc-power-groups` on run 027: pad switching 82.46 mW, pad
+internal 11.22, flops clocked every cycle 18.91, gated flops 1.28, tree 4.81 in 1,048 cells, spare
+flops and their gates 0.11, and the other clock gates, the SRAMs and the logic 14.06.
 
 The setup margin of the ECO's slow functional round is 0.25 ns for revision C, where release 1.0
-keeps 0.08 ns: in run 024 revision C's fill cost its worst path 0.141 ns and left it 24 ps short,
-and with the larger margin the worst path keeps +0.178 ns with the fill (`runs/021_revision_c.rst`,
-"Setup margin for the fill"). The trial ECO on a gated spare flop (`make revc-spare-gate-trial`)
-ran on the same layout: the opened flops clocked at 2.240 ns, inside 2.028 to 2.543 ns, with the
-tree's cells and sinks unchanged and no router marker.
+keeps 0.08 ns: in run 024 revision C's fill cost its worst path 0.141 ns and left it 24 ps short
+(`runs/021_revision_c.rst`, "Setup margin for the fill"). The trial ECO on a gated spare flop
+(`make revc-spare-gate-trial`) ran on release 2.0's layout: the opened flops clocked at 2.240 ns,
+inside 2.028 to 2.543 ns, with the tree's cells and sinks unchanged and no router marker.
 
 ## Targets and results
 
@@ -176,6 +192,7 @@ Figures from run 014a unless a row names another source; runs 012, 013 and 016a 
 | Port budgets (ADC, DAC, modem, SPI) | as locked | met, port skew within its bars | sign-off `slack`, `clocks` |
 | Pin slew and load | Liberty limits | met (28 of 28) | sign-off `electrical` |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5; sign-off `routing` open (above) | `make check-signal-layers` |
+| Core ring layer | TopMetal2 | **missed**: TopMetal1 on the west and east sides, TopMetal2 on the north and south; the floorplan check of that commit did not read the ring's layers. Releases 1.1 and 2.0 have the same ring; release 2.1 has TopMetal2 on every side | `make check-floorplan` of release 2.1 |
 | Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | on the window (run 020): VDD 0.259%, VSS 0.241% at 1x; 0.324% and 0.301% at 1.25x. Over the whole run: 0.194% and 0.176%; 0.242% and 0.219% | sign-off `ir`, `make check-ir` |
 | Current density | technology LEF limits at 1.25 times the workload | 0.539 of the limit at worst on the window (run 020), 0.356 over the whole run (Metal1 cell pins) | `make check-current-density` |
 | Decap | at least 6% of standard-cell area | 6.45% | `make check-decap` |
@@ -217,21 +234,30 @@ Closed:
   setup +0.202 ns against the three locked goals; every own check of release 1.0 passes on it, the
   filled-database timing at +0.178 ns; the trial ECO on a gated spare flop; `make power-groups`;
   its hand-off views.
+- Release 2.1's mends: the TLM_RX_EN mend with its bench run, the core ring on TopMetal2 on every
+  side with the floorplan check of each side's layer, the functional constraints saved from the
+  clock tree on, room for the forwarded clocks within the fanout limit, and the hand-off views
+  built as the signed-off timing is; IR drop and current density measured on the new grid (runs
+  026 and 027).
 - The first equivalence proof of `make equiv` proves on one thread in about 75 s every time, five
   runs in a row and more (`runs/021_revision_c.rst`, "The first equivalence proof, ended every
   time"), and CI runs it as a step like the others.
 
 Open:
 
-- Revision C's tree has 1,109 cells against the plan's budget of 900 (its power, 4.88 mW, is within
-  its 5.0 mW budget): the builder keeps its 318 branch cells at a fanout of 3.7, and no setting of
+- Release 2.1 is not declared: run 027 failed the own clock check (skew 0.614 ns), and the clean
+  run of its mend, commit 25777b8, has not completed. Its hand-off views were not written.
+- Revision C's tree has 1,048 cells in run 027 against the plan's budget of 900 (its power, 4.81 mW, is within
+  its 5.0 mW budget): the builder keeps its branch cells at a fanout of about 3.7, and no setting of
   it moved that in attempts A to D. 11 of the 39 inferred clock gates drive 4 to 7 flops, where
   synthesis splits an enable's set of at least 8 bits.
 - The first equivalence proof now steers a heuristic search by leaving one synthesis stage out of
   its ladder; a synthesis that shapes its stages otherwise could bring the undecided bits back,
   which would show as a failed proof.
 - Sign-off `routing` at all three levels, and revision B's `equiv` and `nets_rerouted` rows, above:
-  all five are the command's (`tool:` rows), each with an own check in its place.
+  all five are the command's (`tool:` rows), each with an own check in its place. Release 2.1's
+  row was tried again in run 027; the other levels' rows were last tried in run 025 with the same
+  command version (1.6d) on layouts that have not changed since, and were not run again.
 - The cell count is 39,572 against about 32,000, with the canceller at its minimum of six taps;
   the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
   was cut or added to move it.
@@ -239,13 +265,24 @@ Open:
   so its setup slack lies up to 72 ps under sign-off's (run 011). The filled-database timing leaves
   out the Activ and GatPoly fill and any model of floating metal.
 - The layout tool's extraction puts 1.5 pF on each pad's bond-side pin, which the sign-off
-  extraction does not see; the flow leaves the port nets out of its timing
-  (`flow/wire_parasitics.tcl`).
+  extraction does not see; the flow's timing and the hand-off SPEF leave the 64 port nets out
+  (`flow/wire_parasitics.tcl`), where sign-off sees about 0.2 pF on each.
 - Bench weaknesses: a fault that moves a pilot detector's quadrature sum by less than one step of
   its dump, or only the lowest bit of the smaller of I and Q, reaches no port; the looped carrier
   is compared with the bench's own evaluation of the plan's formula, not with the model's output;
   the planted memory faults are stuck-at faults only. Three mutants survive; the plan's
   verification notes give for each why no port or register can show it.
+- The run `telemetry_rx_en`: its second cut is placed by the loop's latency of about 1.2 bit
+  times and checked only by when the write lands, so a changed latency could move it and leave the
+  header register's clear untested; no run shows whether the bit timer is cleared, since the timer
+  takes the preamble's first edge anyway; the model does not hold the byte that the UART
+  transmitter has already fetched when TLM_RX_EN falls.
+- The bench holds `rst_n` at 0 from time zero. In a two-state simulation with a random start the
+  edge-triggered resets then never fire until a clock edge, so the SPI domain, which has no clock
+  during reset, keeps its random state: the `spi` run failed at its first read with two of three
+  seeds (random start of the chip alone). With a falling `rst_n` edge after time zero, four seeds
+  passed. The sign-off command's runs start from ones, and the reset-from-X check from unknowns, so
+  neither shows it; silicon follows the reset level.
 - The current-density check judges metal that no shape of the layout holds (via-stack landings,
   pad metal) at the layer's minimum width.
 - Revision B's bench: LOG_FREEZE reading 0 in test mode cannot be seen at the pins, since the host
@@ -261,17 +298,18 @@ Open:
 
 ## Hand-off views
 
-`make handoff` writes into `build/handoff/`, from the final database and the filled GDS, without
-rerunning a stage: the filled GDS with pad ring and seal ring; the routed netlist with and without
+`make handoff` writes release 2.1's views into `build/handoff_revc/`, from the final database and
+the filled GDS, without rerunning a stage: the filled GDS with pad ring and seal ring; the routed netlist with and without
 supply pins; a LEF abstract; Liberty models and SPEF at the slow, typical and fast corners (the
 SPEF's capacitance scaled as sign-off scales it); one flattened SDC per mode; the pin list of the
 84 pads; the spare-cell list and map; the IR reports and voltage maps of each rail; the timing
 reports of the filled database; and a manifest with each view's size, checksum, run and commit.
-None of them is committed; excerpts are in `doc/handoff_excerpts`, and `doc/integration.rst`
-describes their use. The same views of revision B go to `build/handoff_revb`, from its own
-database, sign-off run and filled-database timing, with the 12 spares that it used marked in its
-spare list and map, and those of revision C to `build/handoff_revc`, with its 16 mA pads in the pin
-list and the spare clusters' clock gates in the spare list.
+None of them is committed; excerpts are in `doc/handoff_excerpts/revc`, and `doc/integration.rst`
+describes their use. The pin list carries the 16 mA pads, and the spare list the spare clusters'
+clock gates. The timing models read the platform's standard-cell Liberty and the SPEF leaves out
+the 64 port nets, as the flow's timing does. At commit 818b541 `make handoff` also writes release
+1.0's views into `build/handoff` and revision B's into `build/handoff_revb`, with the 12 spares
+that it used marked.
 
 ## Layout of the repository
 
@@ -287,7 +325,7 @@ list and the spare clusters' clock gates in the spare list.
 | `scripts/` | the project's own checks (floorplan rules, reset from X, scan shift, clock insertion, utilization, decap, spares, IR margin, current density, filled-database timing), revision B's wire splice and fill (`eco_wires.py`, `eco_fill.py`) and its checks (start checksums, layer comparison, capture simulation), the summary of `make signoff` and the hand-off reports |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | the plan (specification, floorplan, clocking, budgets), the interface, the design review, the integration notes and the hand-off excerpts |
-| `eco/` | revision B's patches to the RTL, model and testbench, release 1.0's layout checksums, and the make rules of its start and layer checks |
+| `eco/` | revision B's patches to the RTL, model and testbench, revision C's TLM_RX_EN patches (`tlm_rx_en_*`), release 1.0's layout checksums, and the make rules of revision B's start and layer checks |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and the step each one runs |
 
@@ -301,30 +339,23 @@ It needs the installed sign-off command (`signoff`), the synthesis, layout, simu
 equivalence tools listed in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
 SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy. It regenerates the bit-exact cases and
 compares them with the committed ones, runs the sign-off command's lock, design and bench checks on
-release 1.0 and revision B's bench runs on its patched copy, synthesizes and places the chip, runs
-the reset and scan simulations, proves the placed netlist equal to the RTL, runs the sign-off
-command's early checks on the placed DEF, and holds the placed design to the floorplan and scan
-rules, and takes revision C through synthesis, placement, both equivalence proofs, the early
-sign-off and the floorplan rules. It prints `N passed, N failed` at the end; on a clean checkout of
-commit 956fd05 it printed 13 passed, 0 failed in 17 minutes, beside a layout run; the two
-proofs of `make equiv` took 62 s and revision C's 64 s.
+revision C's patched copy (`make bench-revc`), synthesizes and places revision C, runs the reset
+and scan simulations, proves the synthesized and placed netlists equal to the RTL, runs the
+sign-off command's early checks on the placed DEF, and holds the placed design to the floorplan
+and scan rules. It prints `N passed, N failed` at the end; on a clean checkout of commit 6e04934
+it printed 8 passed, 0 failed in 15 minutes, beside a layout run.
 
-`make place`, `make cts`, `make route`, `make finish` run the flow stage by stage; each stage saves
-a DEF in `build/flow/def/`. `build/` may be a link to a cache folder. `make signoff` builds all
-three levels and signs off each: release 1.0 to its filled GDS, the sign-off command into
-`build/signoff_full` and every own check into `build/signoff_checks`; then revision B (`make
-eco-layout`, `make eco-synth`), the command on `signoff/jaufen_ifm_eco1.toml` into
-`build/signoff_eco1` and its own checks into `build/signoff_checks_eco1`; then revision C from its
-synthesis to its filled GDS in `build/revc`, the command on `signoff/jaufen_ifm_revc.toml` into
-`build/signoff_revc` and release 1.0's own checks with the equivalence proofs into
-`build/signoff_checks_revc`. Add
-`SIGNOFF_ARGS=--record` to record the figures in `runs/signoff.csv`. It ends with one line per check
-and one verdict line per level, and fails on any failed check that `signoff/pending` does not list.
-Run 025 took 2 h 17 min for the three levels, beside CI and other jobs, most of it in the three
-runs of the command (41, 41 and 39 minutes for release 1.0, revision B and revision C). `make
-handoff` follows it, for the three levels. Both first run `make python-packages`, which installs NumPy
-and matplotlib from PyPI where they are missing. `make drc-extra` runs the design-rule check alone
-with the kit's extra rules, which the other runs leave out at this size; on 8 cores it took 2 h 52
-min in run 014b. `make bench-revb` runs revision B's bench, coverage and mutants alone; CI runs its
-bench runs without the coverage and mutants, which took another quarter of an hour on a loaded
-machine. `tools/README.rst` names the tools that each step runs, with their versions.
+`make revc-place`, `make revc-cts`, `make revc-route`, `make revc-finish` run revision C's flow
+stage by stage; each stage saves a DEF in `build/revc/flow/def/`. `build/` may be a link to a cache
+folder. `make signoff` builds revision C from its synthesis to its filled GDS in `build/revc`, runs
+the command on `signoff/jaufen_ifm_revc.toml` into `build/signoff_revc` and release 1.0's own checks
+with the equivalence proofs into `build/signoff_checks_revc`, and ends with one line per check and
+the level's verdict line. It fails on any failed check that `signoff/pending` does not list. Add
+`SIGNOFF_ARGS=--record` to record the figures in `runs/signoff.csv`. Run 027 took 92 minutes, beside
+another sign-off run, most of it in the command (79 minutes). `make handoff` follows it. Both first run `make python-packages`, which installs NumPy and matplotlib from PyPI
+where they are missing. The targets without the `revc-` prefix run the same flow on release 1.0's
+RTL and pin table; at commits after 818b541 they no longer give release 1.0's layout, because the
+power grid and the clock-tree hook changed. `make drc-extra` runs the design-rule check alone with
+the kit's extra rules, which the other runs leave out at this size; on 8 cores it took 2 h 52 min
+on release 1.0 in run 014b. `make bench-revc` runs revision C's bench, coverage and mutants alone.
+`tools/README.rst` names the tools that each step runs, with their versions.
