@@ -791,7 +791,8 @@ not carry; on an output that is 2% of its 10 pF board load.
    * - ``jaufen_ifm_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - the constraints of each mode, flattened
 
-In run 012 ``make handoff`` wrote all 13 views, the GDS at 170 MB and each SPEF at 63 MB. Note
+For release 1.0, run 012's ``make handoff`` wrote all 13 views, the GDS at 170 MB and each SPEF at
+63 MB, with every net in the SPEF. Note
 that the kit has one extraction rule set, so the three SPEF files carry the same extracted values
 and differ only in their capacitance unit, 1.12 pF at the slow corner, 1 pF at the typical and
 0.88 pF at the fast one, the scale that sign-off's extraction applies. In the files of run 012
