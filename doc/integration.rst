@@ -768,7 +768,8 @@ platform's standard-cell Liberty, which the ECO, the stage reports and the fille
 also read, and the SPEF leaves out the 64 port nets between the bond pads and the pad cells, so
 that those keep their pin loads. The layout tool's extraction puts about 1.5 pF on each pad's
 bond-side pin. Sign-off's extraction sees about 0.2 pF on each of these nets, which the views do
-not carry; on an output that is 2% of its 10 pF board load.
+not carry; on an output that is 2% of its 10 pF board load. In release 2.1's hand-off (run 028)
+each SPEF holds 46,209 nets.
 
 .. list-table::
    :header-rows: 1

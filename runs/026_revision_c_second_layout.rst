@@ -130,3 +130,64 @@ drop of 0.318% and 0.286% at 1.25 times the workload (0.25% and 0.23% at 1x), cu
 of the limit (Metal1 cell pins), a tree of 1,048 cells and 4.81 mW, 54.32% routed utilization,
 decap 6.42%, 1,155 spares with the farthest core point 225.6 um away, and 764,715 wire segments of
 46,170 signal nets, all on Metal1 to Metal5.
+
+Run 028: release 2.1
+--------------------
+
+Run 028 was the same from a clean checkout of commit 25777b8, 08:58 to 10:29, exit 0. The hook
+moved ``bulk_line[3][3]`` 189 um to ``clknet_leaf_237__00490_``, whose buffer's arrival was 1 ps
+from its own, and the forwarder joined ``clknet_leaf_244__00490_`` with 8 loads::
+
+   jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing;
+   not applicable: frozen, rebuilt, levels, faults, record; own checks pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run 025)
+     - Run 027
+     - Release 2.1 (run 028)
+   * - power on the window, core (mW)
+     - 133.07, 39.37
+     - 132.84, 39.16
+     - 132.82, 39.14
+   * - setup, hold (ns)
+     - +0.202, +0.046
+     - +0.198, +0.084
+     - +0.205, +0.077
+   * - with the fill (ns)
+     - +0.178, +0.101
+     - +0.197, +0.105
+     - +0.203, +0.099
+   * - clock insertion, skew (ns)
+     - 2.054 to 2.567, 0.512
+     - 2.003 to 2.616, 0.614
+     - 2.069 to 2.626, 0.557
+   * - tree cells, mW
+     - 1,109, 4.88
+     - 1,048, 4.81
+     - 1,048, 4.82
+   * - IR at 1.25x, VDD and VSS (%)
+     - 0.294, 0.246
+     - 0.318, 0.286
+     - 0.316, 0.286
+   * - current density (of the limit)
+     - 0.476
+     - 0.519
+     - 0.350
+   * - core ring
+     - TopMetal1 west and east
+     - TopMetal2
+     - TopMetal2
+
+The static drop on the new grid is 0.02 to 0.04 points above release 2.0's. Its west and east VSS
+straps are TopMetal1 10 um wide where release 2.0's were TopMetal2 13.3 um wide, and the Metal1
+rails no longer land on the ring there; no run isolated which of these, or the new feed points,
+moved the figure. The current-density figure moved between runs 027 and 028 on the same grid
+(0.519 and 0.350, both at a Metal1 cell pin of VSS); its cause was not looked into.
+
+``make handoff`` on run 028's build wrote all 13 views and every report. The typical SPEF holds
+46,209 nets, and each model session reported exactly the 64 port nets without parasitics. Final
+DEF md5 e9eb65c7b3f0ee3bd60e8cd68e688d8e. The trial ECO on a gated spare flop was not repeated on
+this layout.

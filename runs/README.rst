@@ -296,12 +296,22 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 746,288
+   * - 028 the moved register keeps its arrival: release 2.1
+     - 25777b8
+     - ``make signoff --record`` exit 0: OPEN (routing), own checks 12 of 12
+     - +0.205 (sign-off); +0.203 (flow, with the fill)
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 746,709
 
 ``signoff.csv`` holds the main figures of release 1.0 from run 016a (equal to those of runs 012 to 014a) and of revision B
 (``jaufen_ifm_eco1``) from run 016b, written by ``signoff run --record``; sign-off's
 ``record`` check compares later runs with it. Runs 017 to 019 measured the same figures and left
 the file unchanged. Run 020 wrote both releases' ``power_mw`` on the peak window, run 024
-revision C's (``jaufen_ifm_revc``) rows, and run 025 revision C's again.
+revision C's (``jaufen_ifm_revc``) rows, run 025 revision C's again, and run 028 those of release
+2.1.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks

@@ -89,9 +89,9 @@ Revision C
 ----------
 
 ``revc/`` holds excerpts of revision C's hand-off, which ``make handoff`` writes into
-``build/handoff_revc/``, taken from run 025 on commit c376817 (``runs/signoff.csv`` as that run's
-sign-off rewrote it). Its layout is ``build/revc/flow/final``, database sha256
-``7681f5109862dd480f490cfc2a48d4df14130520e6b5acda1d29dc57c32bf6a2``; the hand-off wrote all 13
+``build/handoff_revc/``, taken from release 2.1's run 028 on commit 25777b8 (``runs/signoff.csv``
+as that run's sign-off rewrote it). Its layout is ``build/revc/flow/final``, database sha256
+``72db03787b44b0349f7dd7191e7629e4bb132f0362cc0f154e7ce2716980539e``; the hand-off wrote all 13
 views and every report, with exit 0.
 
 .. list-table::

@@ -18,7 +18,7 @@ tree on are the functional mode's, and the hand-off views are built as the signe
 
 <img src="doc/images/revc_layout_routed.png" alt="Routed layout of release 2.1" width="450">
 
-The picture is the routed and filled layout of release 2.1 from run 026 (`make picture` on the
+The picture is the routed and filled layout of release 2.1 from run 028 (`make picture` on the
 final DEF): the pad ring with a strap pair at every pad, the four history banks in one column in
 the east half, the tilt tables west of centre, the telemetry buffers in the south and the logic in
 the west half. The placement by unit is in `doc/plan.rst`.
@@ -133,44 +133,47 @@ Release 2.1 is revision C's second layout (review rows C5 to C8; `runs/026_revis
 - The hand-off timing models and SPEF read the platform's cell Liberty and leave the 64 port nets
   out, as the flow's timing does.
 
-**Release 2.1 is not declared yet.** Its last complete run is run 027: `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit a281517 with an empty `build/`, which built
-revision C from its synthesis to its filled GDS and ended with exit 2 and this line:
+**Release 2.1 is declared from run 028**: `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 25777b8 with an empty `build/`, which built revision C from its synthesis to its
+filled GDS, signed it off with every own check, and ended with exit 0 and this line:
 
-    jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks failing: check-clock
+    jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
 
-The command passed every check but the bond-pad `routing` row (`jaufen_ifm_revc:routing` in
-`signoff/pending`, with `make check-signal-layers` in its place: 764,715 segments of 46,170 nets,
-all on Metal1 to Metal5). The own clock check failed: the register that the clock-tree hook moved
-off a full data leaf went to a leaf with an early buffer, and the skew was 0.614 ns against 0.6.
-Commit 25777b8 picks the leaf by its buffer's clock arrival; the clean run of that commit has not
-completed, so the table below is run 027's and `runs/signoff.csv` keeps run 025's rows.
+`make handoff` on that build wrote its views. Runs 026 and 027 failed on the clock-tree hook's
+handling of a full data leaf (`runs/026_revision_c_second_layout.rst`); the commits after 25777b8
+change documents only.
 
-| Target | Limit | Release 2.1 (run 027) | Release 2.0 (run 025) |
+**Release 2.1 is not signed off by the command**: it passes every check but `routing`, the same
+bond-pad `tool:` row as at the other levels (`jaufen_ifm_revc:routing` in `signoff/pending`), with
+`make check-signal-layers` in its place (767,623 segments of 46,210 nets, all on Metal1 to Metal5). All 12 own
+checks pass and its three locked goals are met.
+
+| Target | Limit | Release 2.1 (run 028) | Release 2.0 (run 025) |
 |---|---|---|---|
-| `power_mw` on the window | at most 140.0 mW | 132.84 mW (pads 93.68 mW) | 133.07 mW (pads 93.69 mW) |
-| Core power | at most 42.0 mW | 39.16 mW | 39.37 mW |
-| Setup slack | at least 0.10 ns | +0.198 ns (`uart_tx`, func and bist, slow); hold +0.084 ns | +0.202 ns (`alarm_n`); hold +0.046 ns |
-| Timing with the fill | closes in every mode and corner | setup +0.197 ns, hold +0.105 ns | +0.178 ns, +0.101 ns |
-| Clock tree | at most 900 cells and 5.0 mW; insertion 3.5 ns, skew 0.6 ns | 1,048 cells (**missed**), 4.81 mW; 2.003 to 2.616 ns, skew 0.614 ns (**missed**, mended in 25777b8, not yet run) | 1,109 cells, 4.88 mW; 2.054 to 2.567 ns, 0.512 ns |
+| `power_mw` on the window | at most 140.0 mW | 132.82 mW (pads 93.68 mW) | 133.07 mW (pads 93.69 mW) |
+| Core power | at most 42.0 mW | 39.14 mW | 39.37 mW |
+| Setup slack | at least 0.10 ns | +0.205 ns (`uart_tx`, func and bist, slow); hold +0.077 ns | +0.202 ns (`alarm_n`); hold +0.046 ns |
+| Timing with the fill | closes in every mode and corner | setup +0.203 ns (bist, slow), hold +0.099 ns (bist, fast) | +0.178 ns, +0.101 ns |
+| Clock tree | at most 900 cells and 5.0 mW; insertion 3.5 ns, skew 0.6 ns | 1,048 cells (**missed**), 4.82 mW; 2.069 to 2.626 ns, skew 0.557 ns with the spare flops | 1,109 cells, 4.88 mW; 2.054 to 2.567 ns, 0.512 ns |
 | Core ring | TopMetal2 | TopMetal2 on all four sides | TopMetal1 on the west and east sides (**missed**) |
-| Static IR drop | 2% at 1.25x | VDD 0.318%, VSS 0.286% (0.25% and 0.23% at 1x) | 0.294%, 0.246% |
-| Current density at 1.25x | 1 | 0.519 (Metal1 cell pins) | 0.476 |
-| Utilization (freeze definition) | 52% on release 1.0's outline | 51.98% (54.32% routed) | 51.95% (54.28% routed) |
+| Static IR drop | 2% at 1.25x | VDD 0.316%, VSS 0.286% (0.25% and 0.23% at 1x) | 0.294%, 0.246% |
+| Current density at 1.25x | 1 | 0.350 (Metal1 cell pins) | 0.476 |
+| Utilization (freeze definition) | 52% on release 1.0's outline | 51.98% (54.33% routed) | 51.95% (54.28% routed) |
 | Decap, spares | 6%; 1.5% and 250 um | 6.42%; 1,155 (2.46%), 225.6 um | 6.44%; 1,155, 226.9 um |
 | Scan, reset from X, floorplan | every chain and inferred gate; known outputs | 5,207 flops on 8 chains shifted; 3 of 3 designs; 0 faults | the same |
 | Equivalence | RTL, synthesis and placement equal | both proofs passed | both proofs passed |
 | Bench | every run passes; coverage 90%; mutants | 12 runs with `telemetry_rx_en`, all pass; 98.90% lines, 97.20% branches; 28 of 30 and 20 of 20 | 12 runs |
 
-Power by group on the window, `make revc-power-groups` on run 027: pad switching 82.46 mW, pad
-internal 11.22, flops clocked every cycle 18.91, gated flops 1.28, tree 4.81 in 1,048 cells, spare
-flops and their gates 0.11, and the other clock gates, the SRAMs and the logic 14.06.
+Power by group on the window, `make revc-power-groups` on run 028: pad switching 82.46 mW, pad
+internal 11.22, flops clocked every cycle 18.91, gated flops 1.28, tree 4.82 in 1,048 cells, spare
+flops and their gates 0.11, and the other clock gates, the SRAMs and the logic 14.03.
 
 The setup margin of the ECO's slow functional round is 0.25 ns for revision C, where release 1.0
 keeps 0.08 ns: in run 024 revision C's fill cost its worst path 0.141 ns and left it 24 ps short
 (`runs/021_revision_c.rst`, "Setup margin for the fill"). The trial ECO on a gated spare flop
 (`make revc-spare-gate-trial`) ran on release 2.0's layout: the opened flops clocked at 2.240 ns,
-inside 2.028 to 2.543 ns, with the tree's cells and sinks unchanged and no router marker.
+inside 2.028 to 2.543 ns, with the tree's cells and sinks unchanged and no router marker. On run
+027's layout it failed on that layout's skew (0.607 ns); it was not repeated on release 2.1's.
 
 ## Targets and results
 
@@ -238,16 +241,14 @@ Closed:
   side with the floorplan check of each side's layer, the functional constraints saved from the
   clock tree on, room for the forwarded clocks within the fanout limit, and the hand-off views
   built as the signed-off timing is; IR drop and current density measured on the new grid (runs
-  026 and 027).
+  026 to 028). Release 2.1 is declared from run 028, and `make handoff` wrote its views.
 - The first equivalence proof of `make equiv` proves on one thread in about 75 s every time, five
   runs in a row and more (`runs/021_revision_c.rst`, "The first equivalence proof, ended every
   time"), and CI runs it as a step like the others.
 
 Open:
 
-- Release 2.1 is not declared: run 027 failed the own clock check (skew 0.614 ns), and the clean
-  run of its mend, commit 25777b8, has not completed. Its hand-off views were not written.
-- Revision C's tree has 1,048 cells in run 027 against the plan's budget of 900 (its power, 4.81 mW, is within
+- Revision C's tree has 1,048 cells in run 028 against the plan's budget of 900 (its power, 4.81 mW, is within
   its 5.0 mW budget): the builder keeps its branch cells at a fanout of about 3.7, and no setting of
   it moved that in attempts A to D. 11 of the 39 inferred clock gates drive 4 to 7 flops, where
   synthesis splits an enable's set of at least 8 bits.
@@ -256,7 +257,7 @@ Open:
   which would show as a failed proof.
 - Sign-off `routing` at all three levels, and revision B's `equiv` and `nets_rerouted` rows, above:
   all five are the command's (`tool:` rows), each with an own check in its place. Release 2.1's
-  row was tried again in run 027; the other levels' rows were last tried in run 025 with the same
+  row was tried again in runs 026 to 028; the other levels' rows were last tried in run 025 with the same
   command version (1.6d) on layouts that have not changed since, and were not run again.
 - The cell count is 39,572 against about 32,000, with the canceller at its minimum of six taps;
   the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
@@ -351,8 +352,8 @@ folder. `make signoff` builds revision C from its synthesis to its filled GDS in
 the command on `signoff/jaufen_ifm_revc.toml` into `build/signoff_revc` and release 1.0's own checks
 with the equivalence proofs into `build/signoff_checks_revc`, and ends with one line per check and
 the level's verdict line. It fails on any failed check that `signoff/pending` does not list. Add
-`SIGNOFF_ARGS=--record` to record the figures in `runs/signoff.csv`. Run 027 took 92 minutes, beside
-another sign-off run, most of it in the command (79 minutes). `make handoff` follows it. Both first run `make python-packages`, which installs NumPy and matplotlib from PyPI
+`SIGNOFF_ARGS=--record` to record the figures in `runs/signoff.csv`. Run 028 took 91 minutes, most of it in the
+command (79 minutes). `make handoff` follows it. Both first run `make python-packages`, which installs NumPy and matplotlib from PyPI
 where they are missing. The targets without the `revc-` prefix run the same flow on release 1.0's
 RTL and pin table; at commits after 818b541 they no longer give release 1.0's layout, because the
 power grid and the clock-tree hook changed. `make drc-extra` runs the design-rule check alone with
