@@ -110,11 +110,13 @@ Figures from run 019 unless a row names another source; runs 015, 016b, 017 and 
 
 ## Revision C: releases 2.0 and 2.1
 
-Revision C is a full-layer revision with revision B's function that recovers output pad and clock
-power: the fast outputs on `sg13g2_IOPadOut16mA`, clock gates inferred in synthesis, each spare
-cluster's flops behind a gate of the cluster, and a clock tree built for power (`doc/plan.rst`,
-"Revision C"; review rows C1 to C4; `runs/021_revision_c.rst`). It is signed off as level
-`jaufen_ifm_revc` (`signoff/jaufen_ifm_revc.toml`) and built in `build/revc` by `make revc-NAME`.
+Revision C is a full-layer revision that recovers output pad and clock power: the fast outputs on
+`sg13g2_IOPadOut16mA`, clock gates inferred in synthesis, each spare cluster's flops behind a gate
+of the cluster, and a clock tree built for power (`doc/plan.rst`, "Revision C"; review rows C1 to
+C4; `runs/021_revision_c.rst`). Release 2.0 has revision B's function; release 2.1 adds the
+TLM_RX_EN change and the TopMetal2 ring below. Revision C is signed off as level
+`jaufen_ifm_revc` (`signoff/jaufen_ifm_revc.toml`); `make revc-NAME` builds release 2.1 in
+`build/revc`.
 
 Release 2.0 is revision C's first layout, declared from run 025 (`make signoff` of all three levels
 at commit c376817): SIGNOFF OPEN with 28 checks passed and only the bond-pad `routing` row open,
