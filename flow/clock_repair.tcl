@@ -120,6 +120,29 @@ proc ::make_room {nets keep} {
   return $net
 }
 
+# A tree buffer whose only load was the moved pin would toggle with no load: the tree builder gives
+# the DAC forwarder a leaf of its own, which the move leaves empty. The buffer and its net go, and
+# so, in turn, does a parent left with no load.
+proc ::drop_empty_leaf {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set driver $iterm
+  }
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} return
+  set input [$inst findITerm A]
+  set parent [$input getNet]
+  utl::info FLW 48 "[$inst getName] on [$net getName] has no load left and is removed"
+  $input disconnect
+  $driver disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  ::drop_empty_leaf $parent
+}
+
 proc ::join_data_leaf {pin pads} {
   set best NULL
   set best_loads 99
@@ -145,10 +168,12 @@ proc ::join_data_leaf {pin pads} {
   # The forwarder is a kept cell, so it is released for the move only.
   set inst [$pin getInst]
   set kept [$inst isDoNotTouch]
+  set old [$pin getNet]
   $inst setDoNotTouch 0
   $pin disconnect
   $pin connect $best
   $inst setDoNotTouch $kept
+  ::drop_empty_leaf $old
   utl::info FLW 32 "[[$pin getInst] getName]/[[$pin getMTerm] getName] joins [$best getName], now [expr {$best_loads + 1}] loads"
 
   # The joined leaf reaches out to the forwarder beside its pad, which took the slew at its flops

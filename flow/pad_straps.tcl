@@ -70,7 +70,7 @@ foreach {net name} [list [$block findNet VDD] vdd [$block findNet VSS] vss] {
 foreach name {vdd vss} {
   foreach side {west north east south} {
     if {![dict exists $rings $name $side]} {
-      utl::error FLW 40 "no TopMetal2 $name ring wire on the $side side"
+      utl::error FLW 49 "no TopMetal2 $name ring wire on the $side side"
     }
   }
 }
@@ -166,7 +166,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$placed} {
-    utl::warn FLW 41 "no clear place for a VSS strap at [$inst getName]"
+    utl::warn FLW 50 "no clear place for a VSS strap at [$inst getName]"
     continue
   }
   set wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
