@@ -173,9 +173,11 @@ flops and their gates 0.11, and the other clock gates, the SRAMs and the logic 1
 The setup margin of the ECO's slow functional round is 0.25 ns for revision C, where release 1.0
 keeps 0.08 ns: in run 024 revision C's fill cost its worst path 0.141 ns and left it 24 ps short
 (`runs/021_revision_c.rst`, "Setup margin for the fill"). The trial ECO on a gated spare flop
-(`make revc-spare-gate-trial`) ran on release 2.0's layout: the opened flops clocked at 2.240 ns,
-inside 2.028 to 2.543 ns, with the tree's cells and sinks unchanged and no router marker. On run
-027's layout it failed on that layout's skew (0.607 ns); it was not repeated on release 2.1's.
+(`make revc-spare-gate-trial`) passed on release 2.1's layout (run 028's database,
+`runs/029_release_2_1_probes.rst`): the opened flops clocked at 2.147 ns, inside 2.043 to
+2.593 ns and 0.550 ns of skew, with the tree's cells and sinks unchanged and no router marker
+counted. It had passed on release 2.0's layout, and failed on run 027's on that layout's skew
+(0.607 ns).
 
 ## Targets and results
 
@@ -258,9 +260,10 @@ Open:
   its ladder; a synthesis that shapes its stages otherwise could bring the undecided bits back,
   which would show as a failed proof.
 - Sign-off `routing` at all three levels, and revision B's `equiv` and `nets_rerouted` rows, above:
-  all five are the command's (`tool:` rows), each with an own check in its place. Release 2.1's
-  row was tried again in runs 026 to 028; the other levels' rows were last tried in run 025 with the same
-  command version (1.6d) on layouts that have not changed since, and were not run again.
+  all five are the command's (`tool:` rows), each with an own check in its place. All five were
+  tried again with the command as installed (1.6d): release 2.1's on run 028's build, the others on
+  release 1.0's and revision B's layouts rebuilt at 818b541 byte for byte; each gave the same
+  result (`runs/029_release_2_1_probes.rst`).
 - The cell count is 39,572 against about 32,000, with the canceller at its minimum of six taps;
   the fixed diplexer, equalizer and pilot detectors make most of it (`doc/plan.rst`), and nothing
   was cut or added to move it.
