@@ -144,6 +144,27 @@ power-groups-bad:
 	  else grep -m 1 "^FAULT" $(POWER_GROUPS_BAD)/$$case.log; fi; \
 	done; test $$status = 0 && echo "PASS power-groups-bad: every bad input failed"; exit $$status
 
+# CLOCK TREE LOADS
+# Every buffer and inverter of the clock tree drives a load (scripts/tree_loads.py).
+TREE_LOADS_NETLIST ?= $(FINAL_NETLIST)
+TREE_LOADS_BAD := build/tree_loads_bad
+
+.PHONY: check-tree-loads check-tree-loads-bad
+
+check-tree-loads:
+	python3 scripts/tree_loads.py --netlist $(TREE_LOADS_NETLIST)
+
+# Must fail: the final netlist with one more buffer on a leaf net of the tree, driving nothing.
+check-tree-loads-bad:
+	rm -rf $(TREE_LOADS_BAD) && mkdir -p $(TREE_LOADS_BAD)
+	@net=$$(grep -o -m 1 'clknet_leaf_[0-9]*_[A-Za-z0-9_]*' $(TREE_LOADS_NETLIST)); \
+	test -n "$$net" || { echo "FAIL check-tree-loads-bad: no leaf net in $(TREE_LOADS_NETLIST)"; exit 1; }; \
+	sed "s/^endmodule/ sg13g2_buf_2 tree_loads_bad (.A($$net), .X(tree_loads_bad_net));\nendmodule/" \
+	  $(TREE_LOADS_NETLIST) > $(TREE_LOADS_BAD)/netlist.v; \
+	if python3 scripts/tree_loads.py --netlist $(TREE_LOADS_BAD)/netlist.v > $(TREE_LOADS_BAD)/bad.log 2>&1; then \
+	  echo "FAIL check-tree-loads-bad: passed with an unloaded buffer on $$net"; exit 1; \
+	else grep -m 1 '^FAULT' $(TREE_LOADS_BAD)/bad.log; echo "PASS check-tree-loads-bad: the bad input failed"; fi
+
 # DESIGN RULES WITH THE KIT'S EXTRA RULES
 # Left out of every other run at this size (signoff/jaufen_ifm.toml, DECKS); this runs the drc
 # check alone on the final GDS with them, from a copy of the configuration. With more than two
