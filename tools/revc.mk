@@ -17,10 +17,10 @@ REVC_CTS_ARGS := -sink_clustering_size 8 -distance_between_buffers 800 -root_buf
 # left it 24 ps short (run 024): setup is repaired to 0.25 ns, the fill's cost and the 0.10 ns goal.
 REVC_ECO_MARGINS := ECO_MACRO_HOLD_MARGIN=0.12 ECO_SRAM_SLEW=0.35 ECO_SETUP_MARGIN=0.25
 
-# Release 1.0's own checks, and the equivalence of RTL, synthesis and placement, which release 1.0
-# runs in CI.
+# Release 1.0's own checks, the equivalence of RTL, synthesis and placement, which release 1.0
+# runs in CI, and a load on every clock-tree cell.
 REVC_OWN_CHECKS_DIR := build/signoff_checks_revc
-REVC_OWN_CHECKS = $(OWN_CHECKS) equiv
+REVC_OWN_CHECKS = $(OWN_CHECKS) equiv check-tree-loads
 
 REVC_VARS = DESIGN_JSON=$(ECO_DESIGN) REVISION=revc SYNTH_CLOCK_GATING=1 PINS=flow/pins_revc.csv \
   SYNTH_DIR=$(REVC_ROOT)/synth FLOW_WORK=$(REVC_ROOT)/flow EQ_DIR=$(REVC_ROOT)/eq EQ_HINTS=$(REVC_ROOT)/synth/hints \
