@@ -377,3 +377,27 @@ Faults found in release 2.0 and mended in revision C's second layout. The RTL me
      - The views read the platform's Liberty and leave the 64 port nets out of the SPEF, as the
        flow's timing does.
      - ``make handoff``: the model sessions report exactly the 64 port nets without parasitics.
+
+Revision C's third layout
+-------------------------
+
+A fault found in releases 2.0 and 2.1 and mended in release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C9
+     - The tree builder gave the DAC clock forwarder's select pin a leaf buffer of its own. The
+       clock-tree hook moved that pin to the leaf of its data flops and left the buffer in the tree
+       with no load, toggling with the clock (``clkbuf_leaf_425__00490_`` in release 2.1,
+       ``clkbuf_leaf_469__00485_`` in release 2.0). No check saw it.
+     - minor
+     - The hook removes a tree buffer, and its net, that the move leaves without a load, and a
+       parent left without one in turn.
+     - ``make check-tree-loads``, which fails on the final netlists of releases 2.0 and 2.1.

@@ -156,7 +156,7 @@ southwest corner. The 84 pads are 64 signal pads, 6 VDD, 6 VSS, 4 IOVDD and 4 IO
      - 4 and 4
      - pad ring supply
 
-Revision C (releases 2.0 and 2.1) puts the 24 data outputs of ``mrx_data`` and ``dac_data`` and the
+Revision C (releases 2.0 to 2.2) puts the 24 data outputs of ``mrx_data`` and ``dac_data`` and the
 forwarded clocks ``mrx_clk`` and ``dac_clk`` on ``sg13g2_IOPadOut16mA`` instead, which cuts the
 pads' internal power in the peak window from 37.4 to 11.2 mW (runs 020 and 025). Its pad table is then 3 ``sg13g2_IOPadOut30mA``
 (``irq``, ``alarm_n``, ``uart_tx``) and 27 ``sg13g2_IOPadOut16mA``, on the same sites. The board
@@ -167,7 +167,7 @@ sees slower edges on those 26 pins. From the kit's Liberty, into 10 pF with a 0.
 
    * - Corner
      - Release 1.0 and 1.1, 30 mA: delay / transition, rise and fall
-     - Releases 2.0 and 2.1, 16 mA: delay / transition, rise and fall
+     - Releases 2.0 to 2.2, 16 mA: delay / transition, rise and fall
    * - slow (1.08 V, IOVDD 3.0 V, 125 C)
      - 4.11 and 3.91 ns / 2.44 and 2.54 ns
      - 4.27 and 4.05 ns / 3.75 and 3.55 ns
@@ -210,31 +210,31 @@ is mostly table loads over SPI; those figures are given beside the window's.
      - Releases 1.0 and 1.1, window (run 020)
      - Releases 1.0 and 1.1, whole run (run 012)
      - Release 2.0, window (run 025)
-     - Release 2.1, window (run 028)
+     - Release 2.2, window (run 029)
    * - Power on the peak workload
      - none
      - 163.84 mW, pads 119.82 mW
      - 54.4 mW
      - 133.07 mW, pads 93.69 mW
-     - 132.82 mW, pads 93.68 mW
+     - 132.81 mW, pads 93.68 mW
    * - Static drop at the workload's power
      - 1.6% a rail
      - VDD 0.259%, VSS 0.241%
      - VDD 0.194%, VSS 0.175%
      - VDD 0.235%, VSS 0.197%
-     - VDD 0.253%, VSS 0.229%
+     - VDD 0.254%, VSS 0.226%
    * - Static drop at 1.25 times that power
      - 2% a rail
      - VDD 0.324%, VSS 0.301%
      - VDD 0.242%, VSS 0.219%
      - VDD 0.294%, VSS 0.246% (``make check-ir``)
-     - VDD 0.316%, VSS 0.286% (``make check-ir``)
+     - VDD 0.317%, VSS 0.283% (``make check-ir``)
    * - Worst current against its limit at 1.25 times that power
      - 1
      - 0.539
      - 0.356
      - 0.476 (``make check-current-density``)
-     - 0.350 (``make check-current-density``)
+     - 0.489 (``make check-current-density``)
 
 The pads' own current and the IOVDD and IOVSS nets are not part of that analysis. The hand-off's
 IR report maps the drop at each cell's supply pin at the workload's power (run 012, over the whole
@@ -276,7 +276,7 @@ Clocks and pin timing
      - ``clk_sample`` divided by two, 1 during even cycles from cycle 0
 
 Both forwarded clocks leave through pads like their data's, 30 mA in releases 1.0 and 1.1 and 16 mA
-in releases 2.0 and 2.1. ``dac_clk`` is the sample clock
+in releases 2.0 to 2.2. ``dac_clk`` is the sample clock
 passed through a mux cell with the clock on its select, so it runs whenever ``clk_sample`` runs,
 reset included. ``mrx_clk`` comes from a divide-by-two flop on the
 ``clk_sample`` leaf that also clocks the ``mrx_data`` flops, and it is held low while the
@@ -773,8 +773,8 @@ platform's standard-cell Liberty, which the ECO, the stage reports and the fille
 also read, and the SPEF leaves out the 64 port nets between the bond pads and the pad cells, so
 that those keep their pin loads. The layout tool's extraction puts about 1.5 pF on each pad's
 bond-side pin. Sign-off's extraction sees about 0.2 pF on each of these nets, which the views do
-not carry; on an output that is 2% of its 10 pF board load. In release 2.1's hand-off (run 028)
-each SPEF holds 46,209 nets.
+not carry; on an output that is 2% of its 10 pF board load. In release 2.2's hand-off (run 029)
+each SPEF holds 46,189 nets.
 
 .. list-table::
    :header-rows: 1

@@ -88,3 +88,81 @@ parent left with no load in turn (FLW-0048). A build of that commit to the fille
 
 and had 1,047 tree cells with none left without a load; ``make revc-check-clock`` passed with
 skew 0.551 ns.
+
+Of release 2.1's 1,048 tree cells (run 028's final netlist, traced as ``scripts/power_groups.py``
+traces the clock), 776 drive only clock sinks, 58 drive sinks and tree cells, and 214 drive only
+tree cells. 86 of those 214 drive a single tree cell, 48 of them ``sg13g2_buf_1``; 24 lie below the
+modem clock mux (``u_mtx_clk_mux``) and 20 below the history banks' read gates. Of the leaves, 468
+drive 8 sinks and 109 drive 1 to 4. No run tried a tree without the single-load cells; the tree's
+skew (0.557 ns) leaves 43 ps to its limit.
+
+The own check ``check-tree-loads`` (commit d566654, ``scripts/tree_loads.py``) faults every tree
+buffer or inverter that drives no load. On run 028's final netlist it reports
+``clkbuf_leaf_425__00490_`` and fails; on release 2.0's, rebuilt at 818b541 with a final DEF equal
+to run 025's (md5 1dba7a27...), it reports ``clkbuf_leaf_469__00485_``, the same fault; on release
+1.0's and revision B's rebuilt netlists it passes (1,548 cells); ``make check-tree-loads-bad`` adds an unloaded buffer on a leaf net of run 029's
+netlist and fails as it must.
+
+Run 029: release 2.2
+--------------------
+
+Run 029 was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 3c44f77 with an
+empty ``build/``, 15:57 to 17:40, 8 layout threads, exit 0. The hook logged FLW-0048 for
+``clkbuf_leaf_425__00490_``, and the final DEF (md5 9d6f98e61d291adba8e5a367d339d401) equals that
+of the build above::
+
+   jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing;
+   not applicable: frozen, rebuilt, levels, faults, record; own checks pass
+
+All 12 own checks of that commit passed. ``make signoff SIGNOFF_REUSE=1`` at commit 5ebb199 on the
+same build, which reruns the own checks without the command, passed all 13, ``check-tree-loads``
+among them (1,047 tree cells, at least 1 load each), with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run 028)
+     - Release 2.2 (run 029)
+   * - power on the window, core (mW)
+     - 132.82, 39.14
+     - 132.81, 39.12
+   * - setup, hold (ns)
+     - +0.205, +0.077
+     - +0.205 (``uart_tx``), +0.070 (``u_hist_bank_2.dout[20]`` scan input, fast)
+   * - with the fill (ns)
+     - +0.203, +0.099
+     - +0.203, +0.101
+   * - telemetry sum before and after the fill, router's extraction (ns)
+     - +0.46, +0.34
+     - +0.58, +0.48
+   * - clock insertion, skew (ns)
+     - 2.069 to 2.626, 0.557
+     - 2.069 to 2.632, 0.564
+   * - tree cells, mW
+     - 1,048, 4.82
+     - 1,047, 4.82
+   * - IR at 1.25x, VDD and VSS (%)
+     - 0.316, 0.286
+     - 0.317, 0.283
+   * - current density (of the limit)
+     - 0.350
+     - 0.489, at the place of run 027's worst
+   * - signal wire segments, nets
+     - 767,623, 46,210
+     - 767,287, 46,189
+
+Coverage (98.90% lines, 97.20% branches), mutants (28 of 30, 20 of 20), LVS (25 of 25) and DRC
+(591 rules, no marker counted) are as in run 028. ``make handoff`` on run 029's build wrote all 13
+views with exit 0, each corner's views in a session of its own; the typical SPEF holds 46,189
+nets, and each of the three model sessions reported exactly the 64 port nets without parasitics.
+The final database's sha256 is e169c6eb4f50c294609338e0e79333a5f1316be409b20e89ed0d8caec88984d9.
+
+``make revc-spare-gate-trial`` on the same layout (a build of the same content in another folder,
+4 layout threads)::
+
+   trial tree: 1045 cells, 5643 sinks, 51306 placed cells but fill
+   trial arrival spare_24_flop_0/CLK 2.129 ns
+   trial clock: 4907 sinks, insertion 2.046 to 2.600 ns, skew 0.554 ns
+   trial router markers: 0
+   spare_gate_trial: 0 faults

@@ -305,13 +305,22 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 746,709
+   * - 029 the emptied forwarder leaf removed: release 2.2
+     - 3c44f77
+     - ``make signoff --record`` exit 0: OPEN (routing), own checks 12 of 12; 13 of 13 on reuse at 5ebb199
+     - +0.205 (sign-off); +0.203 (flow, with the fill)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 746,602
 
 ``signoff.csv`` holds the main figures of release 1.0 from run 016a (equal to those of runs 012 to 014a) and of revision B
 (``jaufen_ifm_eco1``) from run 016b, written by ``signoff run --record``; sign-off's
 ``record`` check compares later runs with it. Runs 017 to 019 measured the same figures and left
 the file unchanged. Run 020 wrote both releases' ``power_mw`` on the peak window, run 024
-revision C's (``jaufen_ifm_revc``) rows, run 025 revision C's again, and run 028 those of release
-2.1.
+revision C's (``jaufen_ifm_revc``) rows, run 025 revision C's again, run 028 those of release
+2.1, and run 029 those of release 2.2.
 
 The records are ``001_first_synthesis.rst``, ``002_first_placement.rst``, ``003_reset_scheme.rst``,
 ``004_layout_pass.rst``, ``005_whole_signoff.rst``, ``006_own_checks.rst`` (the own checks
@@ -320,5 +329,6 @@ on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
 ``012_release.rst``, ``013_release_repeat.rst``, ``014_new_machine_and_extra_rules.rst``,
 ``015_revision_b_eco.rst``, ``016_both_levels.rst``, ``017_release_1_1.rst`` (runs 017 to
 019), ``020_power_window.rst``, ``021_revision_c.rst`` (runs 021 to 025) and
-``026_revision_c_second_layout.rst`` (runs 026 to 028). The flow keeps every run's logs under
+``026_revision_c_second_layout.rst`` (runs 026 to 028) and ``029_release_2_1_probes.rst`` (probes on
+release 2.1 and run 029). The flow keeps every run's logs under
 ``build/``, which is not committed.

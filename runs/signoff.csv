@@ -34,17 +34,17 @@ jaufen_ifm_eco1,wire_length_um,2.68503e+06
 jaufen_ifm_revc,bench_cycles,308071
 jaufen_ifm_revc,bench_rx_samples_per_kcycle,1000
 jaufen_ifm_revc,bench_tx_samples_per_kcycle,1000
-jaufen_ifm_revc,cell_area_um2,746709
+jaufen_ifm_revc,cell_area_um2,746602
 jaufen_ifm_revc,core_area_um2,3.60324e+06
-jaufen_ifm_revc,core_power_mw,39.1399
+jaufen_ifm_revc,core_power_mw,39.1237
 jaufen_ifm_revc,die_area_um2,6.89062e+06
 jaufen_ifm_revc,excepted_endpoints,2292
 jaufen_ifm_revc,exceptions,21
-jaufen_ifm_revc,hold_slack_ns,0.076623
+jaufen_ifm_revc,hold_slack_ns,0.069761
 jaufen_ifm_revc,max_delays_ns,10
 jaufen_ifm_revc,period_ns,10
-jaufen_ifm_revc,power_mw,132.822
-jaufen_ifm_revc,setup_slack_ns,0.205207
+jaufen_ifm_revc,power_mw,132.806
+jaufen_ifm_revc,setup_slack_ns,0.205185
 jaufen_ifm_revc,synth_cells,39324
 jaufen_ifm_revc,timed_endpoints,54827
-jaufen_ifm_revc,wire_length_um,2.66234e+06
+jaufen_ifm_revc,wire_length_um,2.65995e+06

@@ -89,9 +89,9 @@ Revision C
 ----------
 
 ``revc/`` holds excerpts of revision C's hand-off, which ``make handoff`` writes into
-``build/handoff_revc/``, taken from release 2.1's run 028 on commit 25777b8 (``runs/signoff.csv``
+``build/handoff_revc/``, taken from release 2.2's run 029 on commit 3c44f77 (``runs/signoff.csv``
 as that run's sign-off rewrote it). Its layout is ``build/revc/flow/final``, database sha256
-``72db03787b44b0349f7dd7191e7629e4bb132f0362cc0f154e7ce2716980539e``; the hand-off wrote all 13
+``e169c6eb4f50c294609338e0e79333a5f1316be409b20e89ed0d8caec88984d9``; the hand-off wrote all 13
 views and every report, with exit 0.
 
 .. list-table::

@@ -15,16 +15,17 @@ clock tree, for 133.07 mW on the peak window against release 1.1's 163.84 mW. Re
 revision C's second layout: TLM_RX_EN at 0 drops a frame in progress, so that the next frame is
 received whole, the core ring is TopMetal2 on every side, the constraints saved from the clock
 tree on are the functional mode's, and the hand-off views are built as the signed-off timing is.
+Release 2.2 is release 2.1 with one clock-tree buffer less, which drove no load.
 
-<img src="doc/images/revc_layout_routed.png" alt="Routed layout of release 2.1" width="450">
+<img src="doc/images/revc_layout_routed.png" alt="Routed layout of release 2.2" width="450">
 
-The picture is the routed and filled layout of release 2.1 from run 028 (`make picture` on the
+The picture is the routed and filled layout of release 2.2 from run 029 (`make picture` on the
 final DEF): the pad ring with a strap pair at every pad, the four history banks in one column in
 the east half, the tilt tables west of centre, the telemetry buffers in the south and the logic in
 the west half. The placement by unit is in `doc/plan.rst`.
 
-`make signoff` and CI build release 2.1 alone. Release 1.0, revision B and release 2.0 are built
-and signed off by `make signoff` at commit 818b541, whose scripts and patches (revision B's
+`make signoff` and CI build release 2.2 alone. Release 2.1 is built and signed off by `make signoff`
+at commit 25777b8, and release 1.0, revision B and release 2.0 at commit 818b541, whose scripts and patches (revision B's
 metal-only change among them) stay in the tree, outside the build and CI.
 
 ## Release 1.0
@@ -108,14 +109,14 @@ Figures from run 019 unless a row names another source; runs 015, 016b, 017 and 
 | Untested faults | stated | 42 stuck-at faults on the hold path and the new flop's read-back, by the plan's rule (no ATPG run) | `runs/015_revision_b_eco.rst` |
 | Every release 1.0 target | as in the table below | met with release 1.0's figures: setup +0.201 ns, hold +0.052 ns, +0.029 and +0.071 ns with the fill, 163.84 mW on the window (54.43 mW over the whole run), IR 0.324% and 0.301% at 1.25x on the window (0.242% and 0.219% over the whole run), worst current 0.539 of its limit (run 020), clock insertion 2.653 to 3.014 ns and skew 0.362 ns, decap 6.45%, DRC, LVS and antenna clean; 39,631 cells from the patched RTL; bench 12 entries (release 1.0's eight, and four that hold revision B's six runs), coverage 98.90% lines and 97.20% branches, mutants 28 of 30 and 20 of 20 | sign-off and own checks on revision B |
 
-## Revision C: releases 2.0 and 2.1
+## Revision C: releases 2.0, 2.1 and 2.2
 
 Revision C is a full-layer revision that recovers output pad and clock power: the fast outputs on
 `sg13g2_IOPadOut16mA`, clock gates inferred in synthesis, each spare cluster's flops behind a gate
 of the cluster, and a clock tree built for power (`doc/plan.rst`, "Revision C"; review rows C1 to
-C4; `runs/021_revision_c.rst`). Release 2.0 has revision B's function; release 2.1 adds the
-TLM_RX_EN change and the TopMetal2 ring below. Revision C is signed off as level
-`jaufen_ifm_revc` (`signoff/jaufen_ifm_revc.toml`); `make revc-NAME` builds release 2.1 in
+C4; `runs/021_revision_c.rst`). Release 2.0 has revision B's function; releases 2.1 and 2.2 add
+the TLM_RX_EN change and the TopMetal2 ring below. Revision C is signed off as level
+`jaufen_ifm_revc` (`signoff/jaufen_ifm_revc.toml`); `make revc-NAME` builds release 2.2 in
 `build/revc`.
 
 Release 2.0 is revision C's first layout, declared from run 025 (`make signoff` of all three levels
@@ -135,49 +136,60 @@ Release 2.1 is revision C's second layout (review rows C5 to C8; `runs/026_revis
 - The hand-off timing models and SPEF read the platform's cell Liberty and leave the 64 port nets
   out, as the flow's timing does.
 
-**Release 2.1 is declared from run 028**: `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 25777b8 with an empty `build/`, which built revision C from its synthesis to its
-filled GDS, signed it off with every own check, and ended with exit 0 and this line:
+Release 2.1 was declared from run 028: `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit 25777b8, exit 0, SIGNOFF OPEN with only `routing` open and 12 of 12 own checks passed.
+Runs 026 and 027 failed on the clock-tree hook's handling of a full data leaf
+(`runs/026_revision_c_second_layout.rst`).
+
+Release 2.2 is release 2.1 with one clock-tree buffer less (review row C9;
+`runs/029_release_2_1_probes.rst`). The tree builder gave the DAC clock forwarder's select pin a
+leaf of its own, and the hook's move of that pin to the leaf of its data flops left the leaf's
+buffer toggling with no load in releases 2.0 and 2.1. The hook now removes such a buffer, and the
+own check `check-tree-loads` fails on release 2.1's netlist and passes on release 2.2's.
+
+**Release 2.2 is declared from run 029**: `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 3c44f77 with an empty `build/`, 15:57 to 17:40, which built revision C from its
+synthesis to its filled GDS, signed it off with that commit's 12 own checks, and ended with exit 0
+and this line:
 
     jaufen_ifm_revc: SIGNOFF OPEN jaufen_ifm_revc (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record; own checks pass
 
-`make handoff` on that build wrote its views. Runs 026 and 027 failed on the clock-tree hook's
-handling of a full data leaf (`runs/026_revision_c_second_layout.rst`); the commits after 25777b8
-change documents only.
+`check-tree-loads` was added after that commit; `make signoff SIGNOFF_REUSE=1` at 5ebb199 on run
+029's build ran all 13 own checks on it again, and all passed with the same figures. `make handoff`
+on that build wrote all 13 views. The commits after 3c44f77 change documents and own checks only.
 
-**Release 2.1 is not signed off by the command**: it passes every check but `routing`, the same
+**Release 2.2 is not signed off by the command**: it passes every check but `routing`, the same
 bond-pad `tool:` row as at the other levels (`jaufen_ifm_revc:routing` in `signoff/pending`), with
-`make check-signal-layers` in its place (767,623 segments of 46,210 nets, all on Metal1 to Metal5). All 12 own
-checks pass and its three locked goals are met.
+`make check-signal-layers` in its place (767,287 segments of 46,189 nets, all on Metal1 to Metal5).
+All 13 own checks pass and its three locked goals are met.
 
-| Target | Limit | Release 2.1 (run 028) | Release 2.0 (run 025) |
+| Target | Limit | Release 2.2 (run 029) | Release 2.1 (run 028) |
 |---|---|---|---|
-| `power_mw` on the window | at most 140.0 mW | 132.82 mW (pads 93.68 mW) | 133.07 mW (pads 93.69 mW) |
-| Core power | at most 42.0 mW | 39.14 mW | 39.37 mW |
-| Setup slack | at least 0.10 ns | +0.205 ns (`uart_tx`, func and bist, slow); hold +0.077 ns | +0.202 ns (`alarm_n`); hold +0.046 ns |
-| Timing with the fill | closes in every mode and corner | setup +0.203 ns (bist, slow), hold +0.099 ns (bist, fast) | +0.178 ns, +0.101 ns |
-| Clock tree | at most 900 cells and 5.0 mW; insertion 3.5 ns, skew 0.6 ns | 1,048 cells (**missed**), 4.82 mW; 2.069 to 2.626 ns, skew 0.557 ns with the spare flops | 1,109 cells, 4.88 mW; 2.054 to 2.567 ns, 0.512 ns |
-| Core ring | TopMetal2 | TopMetal2 on all four sides | TopMetal1 on the west and east sides (**missed**) |
-| Static IR drop | 2% at 1.25x | VDD 0.316%, VSS 0.286% (0.25% and 0.23% at 1x) | 0.294%, 0.246% |
-| Current density at 1.25x | 1 | 0.350 (Metal1 cell pins) | 0.476 |
-| Utilization (freeze definition) | 52% on release 1.0's outline | 51.98% (54.33% routed) | 51.95% (54.28% routed) |
-| Decap, spares | 6%; 1.5% and 250 um | 6.42%; 1,155 (2.46%), 225.6 um | 6.44%; 1,155, 226.9 um |
+| `power_mw` on the window | at most 140.0 mW | 132.81 mW (pads 93.68 mW) | 132.82 mW (pads 93.68 mW) |
+| Core power | at most 42.0 mW | 39.12 mW | 39.14 mW |
+| Setup slack | at least 0.10 ns | +0.205 ns (`uart_tx`, func and bist, slow); hold +0.070 ns (a history bank's scan input, fast) | +0.205 ns (`uart_tx`); hold +0.077 ns |
+| Timing with the fill | closes in every mode and corner | setup +0.203 ns (bist, slow), hold +0.101 ns (bist, fast) | +0.203 ns, +0.099 ns |
+| Clock tree | at most 900 cells and 5.0 mW; insertion 3.5 ns, skew 0.6 ns | 1,047 cells (**missed**), each with a load, 4.82 mW; 2.069 to 2.632 ns, skew 0.564 ns with the spare flops | 1,048 cells, one without a load, 4.82 mW; 2.069 to 2.626 ns, 0.557 ns |
+| Core ring | TopMetal2 | TopMetal2 on all four sides | the same |
+| Static IR drop | 2% at 1.25x | VDD 0.317%, VSS 0.283% (0.254% and 0.226% at 1x) | 0.316%, 0.286% |
+| Current density at 1.25x | 1 | 0.489 (Metal1 cell pins) | 0.350 |
+| Utilization (freeze definition) | 52% on release 1.0's outline | 51.98% (54.33% routed) | the same |
+| Decap, spares | 6%; 1.5% and 250 um | 6.42%; 1,155 (2.46%), 225.6 um | the same |
 | Scan, reset from X, floorplan | every chain and inferred gate; known outputs | 5,207 flops on 8 chains shifted; 3 of 3 designs; 0 faults | the same |
 | Equivalence | RTL, synthesis and placement equal | both proofs passed | both proofs passed |
-| Bench | every run passes; coverage 90%; mutants | 12 runs with `telemetry_rx_en`, all pass; 98.90% lines, 97.20% branches; 28 of 30 and 20 of 20 | 12 runs |
+| Bench | every run passes; coverage 90%; mutants | 12 runs with `telemetry_rx_en`, all pass; 98.90% lines, 97.20% branches; 28 of 30 and 20 of 20 | the same |
 
-Power by group on the window, `make revc-power-groups` on run 028: pad switching 82.46 mW, pad
-internal 11.22, flops clocked every cycle 18.91, gated flops 1.28, tree 4.82 in 1,048 cells, spare
-flops and their gates 0.11, and the other clock gates, the SRAMs and the logic 14.03.
+Power by group on the window, `make revc-power-groups` on run 029: pad switching 82.46 mW, pad
+internal 11.22, flops clocked every cycle 18.91, gated flops 1.28, tree 4.82 in 1,047 cells, spare
+flops and their gates 0.11, and the other clock gates, the SRAMs and the logic 14.01.
 
 The setup margin of the ECO's slow functional round is 0.25 ns for revision C, where release 1.0
 keeps 0.08 ns: in run 024 revision C's fill cost its worst path 0.141 ns and left it 24 ps short
 (`runs/021_revision_c.rst`, "Setup margin for the fill"). The trial ECO on a gated spare flop
-(`make revc-spare-gate-trial`) passed on release 2.1's layout (run 028's database,
-`runs/029_release_2_1_probes.rst`): the opened flops clocked at 2.147 ns, inside 2.043 to
-2.593 ns and 0.550 ns of skew, with the tree's cells and sinks unchanged and no router marker
-counted. It had passed on release 2.0's layout, and failed on run 027's on that layout's skew
-(0.607 ns).
+(`make revc-spare-gate-trial`) passed on release 2.2's layout (run 029's database): the opened
+flops clocked at 2.129 ns, inside 2.046 to 2.600 ns and 0.554 ns of skew, with the tree's cells and
+sinks unchanged and no router marker counted. It passed on releases 2.0 and 2.1 too, and failed
+on run 027's layout on that layout's skew (0.607 ns) (`runs/029_release_2_1_probes.rst`).
 
 ## Targets and results
 
@@ -199,7 +211,7 @@ Figures from run 014a unless a row names another source; runs 012, 013 and 016a 
 | Port budgets (ADC, DAC, modem, SPI) | as locked | met, port skew within its bars | sign-off `slack`, `clocks` |
 | Pin slew and load | Liberty limits | met (28 of 28) | sign-off `electrical` |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5; sign-off `routing` open (above) | `make check-signal-layers` |
-| Core ring layer | TopMetal2 | **missed**: TopMetal1 on the west and east sides, TopMetal2 on the north and south; the floorplan check of that commit did not read the ring's layers. Releases 1.1 and 2.0 have the same ring; release 2.1 has TopMetal2 on every side | `make check-floorplan` of release 2.1 |
+| Core ring layer | TopMetal2 | **missed**: TopMetal1 on the west and east sides, TopMetal2 on the north and south; the floorplan check of that commit did not read the ring's layers. Releases 1.1 and 2.0 have the same ring; releases 2.1 and 2.2 have TopMetal2 on every side | `make check-floorplan` of releases 2.1 and 2.2 |
 | Static IR drop | 2% a rail at 1.25 times the workload (1.6% at 1x) | on the window (run 020): VDD 0.259%, VSS 0.241% at 1x; 0.324% and 0.301% at 1.25x. Over the whole run: 0.194% and 0.176%; 0.242% and 0.219% | sign-off `ir`, `make check-ir` |
 | Current density | technology LEF limits at 1.25 times the workload | 0.539 of the limit at worst on the window (run 020), 0.356 over the whole run (Metal1 cell pins) | `make check-current-density` |
 | Decap | at least 6% of standard-cell area | 6.45% | `make check-decap` |
@@ -245,17 +257,27 @@ Closed:
   side with the floorplan check of each side's layer, the functional constraints saved from the
   clock tree on, room for the forwarded clocks within the fanout limit, and the hand-off views
   built as the signed-off timing is; IR drop and current density measured on the new grid (runs
-  026 to 028). Release 2.1 is declared from run 028, and `make handoff` wrote its views.
+  026 to 028). Release 2.1 was declared from run 028, and `make handoff` wrote its views.
+- Release 2.2: the clock-tree hook removes a tree buffer that the forwarder's move leaves without
+  a load, and the own check `check-tree-loads` fails on release 2.1's netlist and passes on release
+  2.2's; declared from run 029, with its hand-off views; the trial ECO on a gated spare flop passes
+  on its layout and on release 2.1's; every `tool:` row tried again (`runs/029_release_2_1_probes.rst`).
 - The first equivalence proof of `make equiv` proves on one thread in about 75 s every time, five
   runs in a row and more (`runs/021_revision_c.rst`, "The first equivalence proof, ended every
   time"), and CI runs it as a step like the others.
 
 Open:
 
-- Revision C's tree has 1,048 cells in run 028 against the plan's budget of 900 (its power, 4.81 mW, is within
-  its 5.0 mW budget): the builder keeps its branch cells at a fanout of about 3.7, and no setting of
-  it moved that in attempts A to D. 11 of the 39 inferred clock gates drive 4 to 7 flops, where
-  synthesis splits an enable's set of at least 8 bits.
+- Revision C's tree has 1,047 cells in run 029 against the plan's budget of 900 (its power, 4.82 mW,
+  is within its 5.0 mW budget). The builder keeps its branch cells at a low fanout: in release 2.1,
+  86 of its 214 branch cells drove a single load, 48 of them `sg13g2_buf_1`, and 44 of them lie on
+  the branches behind the modem clock mux and the history banks' read gates (record 029); no run
+  tried a tree without them. 8 of the 36 inferred clock gates drive 4 to 7 flops, where synthesis splits
+  an enable's set of at least 8 bits.
+- The current-density figure is 0.489 in run 029, 0.350 in run 028 and 0.519 in run 027, each at a
+  Metal1 cell pin on the VSS rail in the first row above history bank 2, where the rail carries
+  current between its via stacks rather than from the cells beside it; what moves it from layout to
+  layout was not isolated.
 - The first equivalence proof now steers a heuristic search by leaving one synthesis stage out of
   its ladder; a synthesis that shapes its stages otherwise could bring the undecided bits back,
   which would show as a failed proof.
@@ -304,7 +326,7 @@ Open:
 
 ## Hand-off views
 
-`make handoff` writes release 2.1's views into `build/handoff_revc/`, from the final database and
+`make handoff` writes release 2.2's views into `build/handoff_revc/`, from the final database and
 the filled GDS, without rerunning a stage: the filled GDS with pad ring and seal ring; the routed netlist with and without
 supply pins; a LEF abstract; Liberty models and SPEF at the slow, typical and fast corners (the
 SPEF's capacitance scaled as sign-off scales it); one flattened SDC per mode; the pin list of the
