@@ -33,15 +33,19 @@ python-packages:
 signoff handoff: python-packages
 
 # VECTORS
-# The generated RTL package and the bit-exact cases are committed; these rebuild and compare them.
+# The generated RTL package, the bit-exact cases and the receive-band saturation vectors are committed;
+# these rebuild and compare them.
 vectors:
 	python3 model/filter_design.py
 	python3 model/gen_cases.py
+	python3 model/gen_band_edges.py
 
 vectors-check:
-	rm -rf build/vectors && mkdir -p build/vectors
+	rm -rf build/vectors build/vectors_band_edges && mkdir -p build/vectors
 	python3 model/gen_cases.py --out build/vectors
 	diff -r -q tests/cases build/vectors --exclude README.rst
+	python3 model/gen_band_edges.py --out build/vectors_band_edges
+	diff -r -q tests/band_edges build/vectors_band_edges --exclude README.rst
 
 # PATCHED SOURCES
 # Revisions B and C are release 1.0 with the patches in eco/, applied in name order to a copy so
