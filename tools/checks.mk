@@ -43,3 +43,51 @@ check-scan:
 	    && grep "^PASS scan-shift" $$log > /dev/null; then grep -E "^(chain|macro|PASS)" $$log; \
 	else status=1; grep -v "warning:" $$log | tail -n 20; echo "FAIL scan-shift $(SCAN_NETLIST) (log $$log)"; fi; \
 	exit $$status
+
+# RECEIVE-BAND SATURATION: the vectors of tests/band_edges on revision C's RTL at the chip's pins, on the
+# ports of ifm_core built with 10 canceller taps, and on release 1.0's RTL at the chip's pins.
+BAND_EDGES_DIR := $(CHECKS_DIR)/band_edges
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+
+# $(1) label, $(2) design description, $(3) more simulator arguments; a run passes on its PASS line alone.
+define band_edges_run
+	mkdir -p $(BAND_EDGES_DIR)
+	@if $(SIM) --top band_edges_tb $(3) $(call design_files,$(2)) $(SIM_MODELS) scripts/band_edges_tb.sv \
+	    +label=$(1) > $(BAND_EDGES_DIR)/$(1).log 2>&1 && grep "^PASS band-edges $(1):" $(BAND_EDGES_DIR)/$(1).log; then :; \
+	else grep -v "warning:" $(BAND_EDGES_DIR)/$(1).log | tail -n 25; echo "FAIL band-edges $(1) (log $(BAND_EDGES_DIR)/$(1).log)"; exit 1; fi
+endef
+
+.PHONY: check-band-edges check-band-edges-bad
+check-band-edges: eco-src
+	$(call band_edges_run,revc,$(ECO_DESIGN),)
+	$(call band_edges_run,revc_core_taps10,$(ECO_DESIGN),-G CORE_TAPS=10)
+	$(call band_edges_run,release_1_0,design.json,)
+
+# BAD INPUTS
+# Each case must fail: revision C's RTL with the upper limit moved from 2047 to 2048, the same with the
+# lower limit moved from -2048 to -2049 (both at the chip's pins and on ifm_core with 10 taps), and a
+# vector folder that does not exist. The target passes only when every case fails.
+# $(1) name, $(2) sed edit of diplexer.sv, $(3) CORE_TAPS
+define band_edges_bad_run
+	@copy=$(BAND_EDGES_DIR)/rtl_$(1); log=$(BAND_EDGES_DIR)/bad_$(1)_$(3).log; \
+	rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SRC)/rtl $$copy/ && sed -i '$(2)' $$copy/rtl/diplexer.sv; \
+	if cmp -s $(ECO_SRC)/rtl/diplexer.sv $$copy/rtl/diplexer.sv; then echo "FAIL band-edges-bad: fault $(1) did not apply"; exit 1; fi; \
+	files=$$(python3 -c "import json; print(' '.join(f.replace('$(ECO_SRC)/', '$$copy/') for f in json.load(open('$(ECO_DESIGN)'))['files']))"); \
+	echo "bad input: fault $(1), CORE_TAPS $(3)"; \
+	if $(SIM) --top band_edges_tb -G CORE_TAPS=$(3) $$files $(SIM_MODELS) scripts/band_edges_tb.sv +label=$(1) > $$log 2>&1 \
+	    && grep -q "^PASS band-edges" $$log; then echo "FAIL band-edges-bad: fault $(1) passed (log $$log)"; exit 1; fi; \
+	grep -m 2 "^WRONG" $$log; grep -m 1 "FAIL band-edges" $$log
+endef
+
+check-band-edges-bad: eco-src
+	@mkdir -p $(BAND_EDGES_DIR)
+	$(call band_edges_bad_run,upper,s/if (scaled > 2047) begin/if (scaled > 2048) begin/,0)
+	$(call band_edges_bad_run,upper,s/if (scaled > 2047) begin/if (scaled > 2048) begin/,10)
+	$(call band_edges_bad_run,lower,s/end else if (scaled < -2048) begin/end else if (scaled < -2049) begin/,0)
+	$(call band_edges_bad_run,lower,s/end else if (scaled < -2048) begin/end else if (scaled < -2049) begin/,10)
+	@log=$(BAND_EDGES_DIR)/bad_no_folder.log; echo "bad input: no vector folder"; \
+	if $(SIM) --top band_edges_tb $(call design_files,$(ECO_DESIGN)) $(SIM_MODELS) scripts/band_edges_tb.sv +label=no_folder \
+	    +folder=$(BAND_EDGES_DIR)/no_such_folder > $$log 2>&1 && grep -q "^PASS band-edges" $$log; then \
+	  echo "FAIL band-edges-bad: passed with no vectors (log $$log)"; exit 1; fi; \
+	grep -m 1 "FAIL band-edges" $$log
+	@echo "PASS band-edges-bad: every bad input failed"
