@@ -314,6 +314,15 @@ One line for each run that decided something, newest last. Timing is at the slow
      - 0
      - 0
      - 746,602
+   * - 030 receive band at its saturation limits (RTL only)
+     - aac7276
+     - ``make check-band-edges`` and ``check-band-edges-bad`` pass; CI 10 passed
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` holds the main figures of release 1.0 from run 016a (equal to those of runs 012 to 014a) and of revision B
 (``jaufen_ifm_eco1``) from run 016b, written by ``signoff run --record``; sign-off's
@@ -330,5 +339,5 @@ on bad inputs), ``007_second_layout_pass.rst``, ``008_whole_signoff.rst``,
 ``015_revision_b_eco.rst``, ``016_both_levels.rst``, ``017_release_1_1.rst`` (runs 017 to
 019), ``020_power_window.rst``, ``021_revision_c.rst`` (runs 021 to 025) and
 ``026_revision_c_second_layout.rst`` (runs 026 to 028) and ``029_release_2_1_probes.rst`` (probes on
-release 2.1 and run 029). The flow keeps every run's logs under
+release 2.1 and run 029) and ``030_band_edges.rst`` (the receive-band saturation test). The flow keeps every run's logs under
 ``build/``, which is not committed.
